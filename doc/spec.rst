@@ -65,7 +65,9 @@ the address register file and requests translation again. A dropped entry is
 never committed. It is freed once its translation request is answered and its
 hash predecessor has released it, and it then releases its own successor. An
 entry is never freed while its translation request is outstanding, so a late
-response never lands on a reused entry.
+response never lands on a reused entry. A line of the stream that is allocated
+in the cycle of a drop command is not dropped, and it waits until the dropped
+lines have been freed.
 
 ECC and poison
 ~~~~~~~~~~~~~~
@@ -187,7 +189,9 @@ are 5 bits wide. Pulses last one cycle.
        cycle after the one in which ``alloc_valid`` is high. In a cycle in
        which ``alloc_valid`` is high, the top must not allocate that entry
        again, so it takes ``free1`` when ``free0`` is the entry being
-       allocated.
+       allocated. The bank may withhold both offers for a cycle while an
+       allocation's address waits for the register file's write port, and
+       offers a freed entry from the second cycle after its B response.
    * - ``wbuf_credit``
      - Pulse: one line has left the input buffer. The top starts with two
        credits for each bank.
@@ -195,7 +199,8 @@ are 5 bits wide. Pulses last one cycle.
      - Pulse, the cycle after a broadcast: this bank held the tail.
    * - ``chain_release_valid``, ``chain_release_bank[2:0]``,
        ``chain_release_entry``
-     - Pulse: a completed line releases this successor. At most one a cycle:
+     - Pulse, two cycles after the B response or the dropped line's
+       completion: a completed line releases this successor. At most one a cycle:
        a dropped line completes only in a cycle without ``bdone_valid``.
    * - ``drop_done``
      - Pulse: a dropped line has been freed. Counted in ``DROPPED``.

@@ -3,7 +3,7 @@
 package tapir_pkg;
 
   // sizing
-  parameter int ENTRIES = 32;
+  parameter int ENTRIES = 24;
   parameter int BANKS = 8;
   parameter int ENTRY_BITS = 5;
   parameter int BANK_BITS = 3;
@@ -40,6 +40,61 @@ package tapir_pkg;
   // commit pipeline depths, in cycles
   parameter int GRANT_TO_W = 6;
   parameter int RESPONSE_TO_GRANT = 4;
+
+  // SEC-DED code of one interleaved half word
+  parameter int HALF_WORD_BITS = WORD_BITS / 2;
+
+  // The Hsiao (137,128) matrix takes all 84 columns of weight 3, then 44 of
+  // weight 5: the nine rotations of five base patterns, less the last one.
+  // Every row then has 52 or 53 ones.
+  function automatic logic [8:0] base_pattern(input int index);
+    case (index)
+      0: base_pattern = 9'h01f;
+      1: base_pattern = 9'h02f;
+      2: base_pattern = 9'h037;
+      3: base_pattern = 9'h03b;
+      default: base_pattern = 9'h03d;
+    endcase
+  endfunction
+
+  // column k of the matrix is bits [9k+8:9k]
+  function automatic logic [9*HALF_WORD_BITS-1:0] check_columns();
+    logic [8:0] pattern;
+    int column;
+    int weight;
+    check_columns = '0;
+    column = 0;
+    for (int value = 0; value < 512; value++) begin
+      weight = 0;
+      for (int bit_index = 0; bit_index < 9; bit_index++) begin
+        weight = weight + ((value >> bit_index) & 1);
+      end
+      if (weight == 3) begin
+        check_columns[9*column +: 9] = 9'(value);
+        column = column + 1;
+      end
+    end
+    for (int k = 0; k < HALF_WORD_BITS - 84; k++) begin
+      pattern = base_pattern(k / 9);
+      for (int turn = 0; turn < k % 9; turn++) begin
+        pattern = {pattern[7:0], pattern[8]};
+      end
+      check_columns[9*column +: 9] = pattern;
+      column = column + 1;
+    end
+  endfunction
+
+  // row r of the matrix is bits [128r+127:128r]
+  function automatic logic [9*HALF_WORD_BITS-1:0] check_rows(input logic [9*HALF_WORD_BITS-1:0] columns);
+    for (int row = 0; row < 9; row++) begin
+      for (int column = 0; column < HALF_WORD_BITS; column++) begin
+        check_rows[HALF_WORD_BITS*row + column] = columns[9*column + row];
+      end
+    end
+  endfunction
+
+  parameter logic [9*HALF_WORD_BITS-1:0] HSIAO_COLUMNS = check_columns();
+  parameter logic [9*HALF_WORD_BITS-1:0] HSIAO_ROWS = check_rows(HSIAO_COLUMNS);
 
   // bank of a stream
   function automatic logic [BANK_BITS-1:0] stream_bank(input logic [STREAM_BITS-1:0] stream);

@@ -1,0 +1,117 @@
+// B routing and hash-chain links
+
+module tapir_bresp
+  import tapir_pkg::*;
+(
+  input  logic clk,
+  input  logic core_rst_n,
+  input  logic epoch,
+  input  logic ingress_open,
+
+  // AXI write response
+  input  logic axi_bvalid,
+  output logic axi_bready,
+  input  logic [TAG_BITS-1:0] axi_bid,
+  input  logic [1:0] axi_bresp,
+
+  // completions to the banks
+  output logic [BANKS-1:0] bdone_valid,
+  output logic [ENTRY_BITS-1:0] bdone_entry,
+
+  // hash broadcast and hits
+  input  logic chain_valid,
+  input  logic [BANK_BITS-1:0] chain_bank,
+  input  logic [ENTRY_BITS-1:0] chain_entry,
+  input  logic [BANKS-1:0] chain_hit,
+  output logic [BANKS-1:0] pred_valid,
+  output logic [ENTRY_BITS-1:0] pred_entry,
+  output logic pred_hit,
+
+  // releases between banks
+  input  logic [BANKS-1:0] chain_release_valid,
+  input  logic [BANKS-1:0][BANK_BITS-1:0] chain_release_bank,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0] chain_release_entry,
+  output logic [BANKS-1:0][BANKS-1:0] release_valid,
+  output logic [BANKS*ENTRY_BITS-1:0] release_entry,
+
+  output logic b_error
+);
+
+  logic b_fire;
+  logic b_current;
+  logic [BANK_BITS-1:0] b_bank;
+
+  // B responses are taken whenever the core is out of reset
+  assign axi_bready = core_rst_n;
+  assign b_fire = axi_bvalid && core_rst_n;
+
+  // B decode
+  // As with translation responses, only the current epoch reaches a bank,
+  // and nothing while the guard drains.
+  assign b_current = b_fire && ingress_open && (axi_bid[TAG_BITS-1] == epoch);
+  assign b_bank = axi_bid[ENTRY_BITS +: BANK_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bdone_valid <= '0;
+      b_error <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bdone_valid[bank] <= b_current && (b_bank == BANK_BITS'(bank));
+      end
+      b_error <= b_fire && axi_bresp[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bdone_entry <= axi_bid[ENTRY_BITS-1:0];
+  end
+
+  // hits for the new line
+  logic hit_valid_q;
+  logic [BANK_BITS-1:0] hit_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hit_valid_q <= 1'b0;
+      pred_valid <= '0;
+    end else begin
+      hit_valid_q <= chain_valid;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        pred_valid[bank] <= hit_valid_q && (hit_bank_q == BANK_BITS'(bank));
+      end
+    end
+  end
+
+  logic [ENTRY_BITS-1:0] hit_entry_q;
+
+  always_ff @(posedge clk) begin
+    hit_bank_q <= chain_bank;
+    hit_entry_q <= chain_entry;
+    pred_entry <= hit_entry_q;
+    pred_hit <= |chain_hit;
+  end
+
+  // source banks whose release names this target bank
+  function automatic logic [BANKS-1:0] released_to(input logic [BANK_BITS-1:0] target);
+    for (int source = 0; source < BANKS; source++) begin
+      released_to[source] = (chain_release_bank[source] == target);
+    end
+  endfunction
+
+  // route releases to the successor's bank
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      release_valid <= '0;
+    end else begin
+      for (int target = 0; target < BANKS; target++) begin
+        release_valid[target] <= chain_release_valid & released_to(BANK_BITS'(target));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_entry <= chain_release_entry;
+  end
+
+endmodule

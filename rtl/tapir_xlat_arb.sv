@@ -1,0 +1,205 @@
+// Translation arbiter and response router
+
+module tapir_xlat_arb
+  import tapir_pkg::*;
+(
+  input  logic clk,
+  input  logic core_rst_n,
+  input  logic scan_en,
+  input  logic epoch,
+  input  logic ingress_open,
+
+  // bank requests
+  input  logic [BANKS-1:0] xreq_valid,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0] xreq_entry,
+  input  logic [BANKS-1:0][STREAM_BITS-1:0] xreq_stream,
+  input  logic [BANKS-1:0][VLINE_BITS-1:0] xreq_line,
+  input  logic [BANKS-1:0] xreq_replay,
+  output logic [BANKS-1:0] xreq_credit,
+
+  // translation port
+  output logic xlat_req_valid,
+  input  logic xlat_req_ready,
+  output logic [71:0] xlat_req,
+  input  logic xlat_rsp_valid,
+  input  logic [63:0] xlat_rsp,
+
+  // responses to the banks
+  output logic [BANKS-1:0] xrsp_valid,
+  output logic [ENTRY_BITS-1:0] xrsp_entry,
+  output logic xrsp_fault,
+  output logic [CODE_BITS-1:0] xrsp_code,
+  output logic [PLINE_BITS-1:0] xrsp_line,
+  output logic [ATTR_BITS-1:0] xrsp_attr
+);
+
+  localparam int SLOTS = 2;
+  localparam int RECORD_BITS = 1 + STREAM_BITS + VLINE_BITS + ENTRY_BITS;
+  localparam int REQUEST_BITS = XREQ_REPLAY + 1;
+
+  // lowest set bit
+  function automatic logic [BANKS-1:0] first_set(input logic [BANKS-1:0] request);
+    logic [BANKS-1:0] lower;
+    lower[0] = 1'b0;
+    for (int bit_index = 1; bit_index < BANKS; bit_index++) begin
+      lower[bit_index] = lower[bit_index-1] || request[bit_index-1];
+    end
+    first_set = request & ~lower;
+  endfunction
+
+  // oldest request of each bank
+  logic [BANKS-1:0][RECORD_BITS-1:0] head_record;
+
+  // output register
+  logic request_valid_q;
+  logic [REQUEST_BITS-1:0] request_q;
+  logic [BANK_BITS-1:0] last_q;
+
+  logic [BANKS-1:0] waiting;
+  logic [BANKS-1:0] above;
+  logic [BANKS-1:0] winner;
+  logic [BANK_BITS-1:0] winner_bank;
+  logic [RECORD_BITS-1:0] winner_record;
+  logic request_load;
+  logic request_fill;
+  logic [BANKS-1:0] pop;
+
+  // round robin from the bank after the last winner
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      above[bank] = waiting[bank] && (BANK_BITS'(bank) > last_q);
+    end
+    winner = first_set(|above ? above : waiting);
+    winner_bank = '0;
+    winner_record = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (winner[bank]) begin
+        winner_bank = BANK_BITS'(bank);
+        winner_record = head_record[bank];
+      end
+    end
+  end
+
+  // The output register reloads in the cycle that its request is taken, so
+  // a request can leave in every cycle while xlat_req_ready is high.
+  assign request_load = !request_valid_q || xlat_req_ready;
+  assign request_fill = request_load && (|waiting);
+  assign pop = request_load ? winner : '0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request_valid_q <= 1'b0;
+      last_q <= '0;
+      xreq_credit <= '0;
+    end else begin
+      if (request_load) begin
+        request_valid_q <= |waiting;
+      end
+      if (request_fill) begin
+        last_q <= winner_bank;
+      end
+      xreq_credit <= pop;
+    end
+  end
+
+  logic request_clk;
+
+  tapir_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_fill),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  // request fields
+  always_ff @(posedge request_clk) begin
+    request_q[XREQ_LINE_LSB +: VLINE_BITS] <= winner_record[VLINE_BITS-1:0];
+    request_q[XREQ_STREAM_LSB +: STREAM_BITS] <= winner_record[VLINE_BITS +: STREAM_BITS];
+    request_q[XREQ_TAG_LSB +: TAG_BITS] <= {epoch, winner_bank,
+                                            winner_record[VLINE_BITS + STREAM_BITS +: ENTRY_BITS]};
+    request_q[XREQ_REPLAY] <= winner_record[RECORD_BITS-1];
+  end
+
+  assign xlat_req_valid = request_valid_q && core_rst_n;
+  assign xlat_req = {{(72 - REQUEST_BITS){1'b0}}, request_q};
+
+  // two request slots per bank, in arrival order
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [SLOTS-1:0] valid_q;
+    logic write_slot_q;
+    logic read_slot_q;
+    logic [SLOTS-1:0][RECORD_BITS-1:0] record;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        valid_q <= '0;
+        write_slot_q <= 1'b0;
+        read_slot_q <= 1'b0;
+      end else begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (xreq_valid[bank] && (write_slot_q == slot[0])) begin
+            valid_q[slot] <= 1'b1;
+          end else if (pop[bank] && (read_slot_q == slot[0])) begin
+            valid_q[slot] <= 1'b0;
+          end
+        end
+        if (xreq_valid[bank]) begin
+          write_slot_q <= !write_slot_q;
+        end
+        if (pop[bank]) begin
+          read_slot_q <= !read_slot_q;
+        end
+      end
+    end
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic slot_clk;
+      logic [RECORD_BITS-1:0] record_q;
+
+      tapir_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (xreq_valid[bank] && (write_slot_q == 1'(slot))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        record_q <= {xreq_replay[bank], xreq_entry[bank], xreq_stream[bank], xreq_line[bank]};
+      end
+
+      assign record[slot] = record_q;
+    end
+
+    assign waiting[bank] = valid_q[read_slot_q];
+    assign head_record[bank] = record[read_slot_q];
+  end
+
+  // response decode
+  // Only responses of the current epoch reach a bank, and none while the
+  // guard drains the epoch before it, because every answer then is old.
+  logic response_current;
+  logic [BANK_BITS-1:0] response_bank;
+
+  assign response_current = xlat_rsp_valid && ingress_open
+                            && (xlat_rsp[XRSP_TAG_LSB + TAG_BITS - 1] == epoch);
+  assign response_bank = xlat_rsp[XRSP_TAG_LSB + ENTRY_BITS +: BANK_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      xrsp_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        xrsp_valid[bank] <= response_current && (response_bank == BANK_BITS'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xrsp_entry <= xlat_rsp[XRSP_TAG_LSB +: ENTRY_BITS];
+    xrsp_fault <= xlat_rsp[XRSP_FAULT];
+    xrsp_line <= xlat_rsp[XRSP_LINE_LSB +: PLINE_BITS];
+    xrsp_attr <= xlat_rsp[XRSP_ATTR_LSB +: ATTR_BITS];
+    xrsp_code <= xlat_rsp[XRSP_CODE_LSB +: CODE_BITS];
+  end
+
+endmodule
