@@ -501,10 +501,11 @@ Resets
 
 A core reset alone discards every buffered write, every fault record and the
 counters. The AW and W already presented on the AXI channels are completed.
-The epoch bit in the tags and AXI IDs flips, responses and B responses that
-carry the old epoch are counted and dropped, and ingress stays closed
+The epoch bit in the tags and AXI IDs flips, and ingress stays closed
 (``link_ready`` low, ``STATUS[8]`` clear) until every translation request and
-every write issued before the reset has been answered. The register interface
+every write issued before the reset has been answered. While ingress is
+closed, every translation response and B response is counted and dropped.
+Later responses that carry the old epoch are dropped too. The register interface
 keeps working during and after a core reset.
 
 A register-domain reset alone makes the AXI4-Lite slave idle, clears

@@ -23,7 +23,10 @@ sent, when three conditions hold:
   fault;
 - every older line with the same hazard hash has received its B response.
 
-Lines that meet these conditions commit oldest first within a bank, and the
+An entry is not ready before its ``pred_valid`` pulse, and its ready state
+and the pick are computed from registered state, so an entry can be picked
+from the cycle after it becomes ready. Lines that meet these conditions commit
+oldest first within a bank, and the
 banks share the AXI channels in round robin. Lines of one stream may commit
 out of order once the stream's translations are in: the host link's posted
 writes need only their translations ordered, and their addresses ordered per
@@ -62,8 +65,16 @@ A faulted entry keeps its column set, so the younger entries of its stream
 wait. The fault record, the release and the drop are described in
 :doc:`interface`. A released entry reads its virtual line address back from
 the address register file and requests translation again. A dropped entry is
-never committed. It is freed once its translation request is answered and its
-hash predecessor has released it, and it then releases its own successor. An
+never committed. It is freed once its translation request is answered, its
+hash predecessor has released it, and its line has been written into the data
+SRAM, and it then releases its own successor. The last condition matters
+because the top sends every line that it allocated: an entry freed earlier
+could be reused while the old line still waits, and the old words would land
+in the new entry. A drop marks the faulted lines of the record's stream and
+every line whose dependency row holds one of them, and clears their columns,
+but they stay in the hash chain until they complete. A faulted response to a
+dropped line does not set the fault record. After a command the record moves
+to the oldest faulted line of the bank that is not dropped. An
 entry is never freed while its translation request is outstanding, so a late
 response never lands on a reused entry. A line of the stream that is allocated
 in the cycle of a drop command is not dropped, and it waits until the dropped
@@ -328,10 +339,15 @@ only once both have been accepted, so AW never runs ahead of W.
 
 The guard also holds the epoch bit that tags and AXI IDs carry, and for each
 epoch value a count of outstanding translation requests and of outstanding
-writes (from the AW handshake to the B response). The epoch flips at each
-core reset. Responses and B responses of the old epoch count down and are
-dropped. Ingress stays closed after a core reset until the counts of both
-epochs are zero. An old write still in the fabric therefore completes before
+writes. A write counts from the cycle in which it is loaded into the output
+stage, not from its AW handshake, so a write that is presented but not yet
+accepted at a core reset is counted too. The epoch flips at each core reset.
+Ingress stays closed after a core reset until the counts of both epochs are
+zero, and while it is closed every translation response and B response is
+counted down and dropped, whatever its epoch: after two resets the epoch has
+its old value again, and a response from before the first reset must not
+reach a free entry. Responses of the old epoch that arrive later are dropped
+as well. An old write still in the fabric therefore completes before
 any new write is accepted, and a new write to its line cannot overtake it.
 The guard's state is cleared only by the power-on reset.
 

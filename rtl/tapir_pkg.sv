@@ -3,7 +3,7 @@
 package tapir_pkg;
 
   // sizing
-  parameter int ENTRIES = 24;
+  parameter int ENTRIES = 26;
   parameter int BANKS = 8;
   parameter int ENTRY_BITS = 5;
   parameter int BANK_BITS = 3;
