@@ -1,8 +1,6 @@
 // Tapir-ROB bank partition
 
-module tapir_bank #(
-  parameter int ENTRIES = tapir_pkg::ENTRIES
-) (
+module tapir_bank (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -94,6 +92,8 @@ module tapir_bank #(
 
   output logic         inject_armed
 );
+
+  localparam int ENTRIES = tapir_pkg::ENTRIES;
 
   // The flow stitches the scan chains after placement.
   assign scan_out = scan_in;
