@@ -1,0 +1,56 @@
+# Tapir-ROB build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+THREADS ?= 4
+BUILD := build
+TEST ?= workload
+
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tapir_rob.json'))['files']))")
+TB_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tapir_rob.json'))['bench']['files']))")
+MODEL_FILES := $(wildcard models/*.sv)
+RUNS := workload single_bank latency burst ordering faults ecc core_reset csr_reset registers backpressure
+
+-include mk/*.mk
+
+.PHONY: all sim sim-all bench synth bank top signoff ci lint
+
+all: signoff
+
+# bench on the RTL, one run (TEST=name) or all of them
+$(BUILD)/sim/Vtapir_rob_tb: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES)
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module tapir_rob_tb -Mdir $(BUILD)/sim -o Vtapir_rob_tb \
+	  $(MODEL_FILES) $(RTL_FILES) $(TB_FILES)
+
+sim: $(BUILD)/sim/Vtapir_rob_tb
+	$(BUILD)/sim/Vtapir_rob_tb +test=$(TEST) +period_ns=1.176
+
+sim-all: $(BUILD)/sim/Vtapir_rob_tb
+	for run in $(RUNS); do \
+	  echo "== $$run"; \
+	  $(BUILD)/sim/Vtapir_rob_tb +test=$$run +period_ns=1.176 | tail -3 || exit 1; \
+	done
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module tapir_rob $(MODEL_FILES) $(RTL_FILES)
+
+# sign-off's function checks on both levels
+bench:
+	signoff run signoff/tapir_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_bank
+	signoff run signoff/tapir_rob.toml --only lock,design,bench --out $(BUILD)/signoff/bench_rob
+
+synth: bank-synth top-synth
+
+bank: bank-place
+
+top: top-groute
+
+signoff: bank top
+	signoff run signoff/tapir_bank.toml
+	signoff run signoff/tapir_rob.toml
+
+ci:
+	bash .ci/run

@@ -1,0 +1,41 @@
+# Tapir-ROB top level
+include = "signoff/tapir_rob.limits.toml"
+design = "designs/tapir_rob.json"
+patience = 4
+
+[files]
+synth = "build/tapir_rob/results/asap7/tapir_rob/base/1_2_yosys.v"
+odb = "build/tapir_rob/results/asap7/tapir_rob/base/6_final.odb"
+gds = "build/tapir_rob/results/asap7/tapir_rob/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tapir_rob_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tapir_rob_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "tapir_bank"
+lef = "build/tapir_bank/views/tapir_bank.lef"
+gds = "build/tapir_bank/results/asap7/tapir_bank/base/6_final.gds"
+lib = { slow = "build/tapir_bank/views/tapir_bank_slow.lib", fast = "build/tapir_bank/views/tapir_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
