@@ -7,6 +7,14 @@ synth = "build/tapir_bank/results/asap7/tapir_bank/base/1_2_yosys.v"
 odb = "build/tapir_bank/results/asap7/tapir_bank/base/6_final.odb"
 gds = "build/tapir_bank/results/asap7/tapir_bank/base/6_final.gds"
 
+# bank port budgets, derived once for an outer placement
+[[timing.port]]
+name = "*"
+input_ns = [0.025, 0.45]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tapir_bank_func.sdc"]

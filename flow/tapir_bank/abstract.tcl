@@ -1,0 +1,28 @@
+# Bank abstract views of one corner
+
+# Take one corner per session: with both loaded, the fast view would get
+# the slow clock-to-output
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "bank abstract: name one corner, not '$view_corner'"
+}
+set source_odb [expr {[info exists ::env(BANK_ABSTRACT_ODB)] ? $::env(BANK_ABSTRACT_ODB) : "3_place.odb"}]
+puts "bank abstract: $view_corner views from $source_odb"
+
+# Load the placed bank
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$source_odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# Read the constraints without drivers, which write_timing_model would count
+# into every arc
+set ::tapir_timing_view 1
+read_sdc constraints/tapir_bank_func.sdc
+estimate_parasitics -placement
+
+# Write the Liberty and LEF views
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view_corner -library_name tapir_bank_$view_corner $::env(RESULTS_DIR)/tapir_bank_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tapir_bank.lef
+puts "bank abstract: wrote tapir_bank_$view_corner.lib and tapir_bank.lef"
