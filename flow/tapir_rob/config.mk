@@ -1,0 +1,66 @@
+# Tapir-ROB top level
+
+export DESIGN_NAME = tapir_rob
+export DESIGN_NICKNAME = tapir_rob
+export PLATFORM = asap7
+
+# Design
+# tapir_bank is a hardened macro here: synthesis keeps it as a black box,
+# and the layout steps read its abstract from the bank flow.
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tapir_rob.json"))["files"]))')
+
+# The flow reads the functional constraints with the scan enable left free,
+# see flow.sdc. Sign-off reads each mode's own file.
+export SDC_FILE = flow/tapir_rob/flow.sdc
+export SYNTH_BLACKBOXES = tapir_bank
+
+BANK_VIEWS ?= build/tapir_bank/views
+BANK_LIBS ?= $(BANK_VIEWS)/tapir_bank_slow.lib
+export ADDITIONAL_LEFS ?= $(BANK_VIEWS)/tapir_bank.lef
+
+# The bank's SRAM wrappers name the kit's SRAM macros. Their Liberty lets
+# synthesis parse those files, though nothing at the top instantiates them.
+SRAM_LIBS = $(foreach macro,fakeram7_64x256 fakeram7_64x21 fakeregfile_32x46,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LIBS = $(BANK_LIBS) $(SRAM_LIBS)
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT. SLVT is left to the
+# mapping and repair steps, within the specification's share.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/tapir_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/tapir_bank_fast.lib
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) is slow at this size, and synth's own
+# fast ABC pass only delays the real mapping.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The AW and W queue holds eight lines of about 575 bits in flops.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan
+# The outline follows from the bank abstract, see outline.tcl. Rows are
+# kept only in the top region, so the channels between banks stay plain.
+export PRE_FLOORPLAN_TCL = flow/tapir_rob/outline.tcl
+export POST_FLOORPLAN_TCL = flow/tapir_rob/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/tapir_rob/place_banks.tcl
+export POST_MACRO_PLACE_TCL = flow/tapir_rob/channels.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/tapir_rob/pdn.tcl
+export POST_PDN_TCL = flow/tapir_rob/pins.tcl
+
+# Placement
+export PRE_DETAIL_PLACE_TCL = flow/tapir_rob/detail_place.tcl
+
+# Routing
+# Top signals use M2 to M7. M8 and M9 carry only the power mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,66 @@
+# Top power grid
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bump columns
+# The chip's flip-chip bumps feed M9. Each rail has a bump every 50 um in
+# both directions, and the VSS grid is offset by half a pitch from the VDD
+# grid in x and in y. bumps.tcl computes the same sites from the outline.
+source flow/tapir_rob/bumps.tcl
+
+# Top grid
+# M1 and M2 follow the rows of the top region. M5 and M6 straps serve the
+# top region's cells, and M7, M8 and M9 form the mesh over the whole die.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 \
+  -extend_to_boundary
+
+# Put three M9 straps of each rail under every bump column, all within the
+# 16 um pad, so that a bump feeds each of them directly.
+foreach shift {-4.0 0.0 4.0} {
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -nets VDD \
+    -offset [expr {$vdd_bump_x + $shift}] -extend_to_boundary
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -nets VSS \
+    -offset [expr {$vss_bump_x + $shift}] -extend_to_boundary
+}
+
+# Pitches above M6 follow the closing notes: pdngen's default cut arrays
+# break the V6 spacing and the M8-M9 rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Bank landing rows
+# An outer bank's bus crosses the inner bank of its row on M6, so power
+# reaches every bank only in narrow M6 rows, one every 20 um, alternating
+# VDD and VSS. A 0.16 um row blocks five M6 tracks. It takes the bank's M5
+# straps (its power pins) below and the die's M7 straps above. The halo
+# keeps the top grid's M5 and M6 straps off the banks and the channels.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tapir_bank"} {
+    lappend banks [$inst getName]
+  }
+}
+define_pdn_grid -name bank -macro -instances $banks -voltage_domains CORE \
+  -halo {5.0 5.0 5.0 5.0} -grid_over_boundary
+add_pdn_stripe -grid bank -layer M6 -width 0.16 -spacing 19.84 -pitch 40.0 -offset 10.0
+add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
