@@ -16,23 +16,23 @@ module tapir_bresp
 
   // completions to the banks
   output logic [BANKS-1:0] bdone_valid,
-  output logic [ENTRY_BITS-1:0] bdone_entry,
+  output logic [BANKS-1:0][ENTRY_BITS-1:0] bdone_entry,
 
   // hash broadcast and hits
-  input  logic chain_valid,
-  input  logic [BANK_BITS-1:0] chain_bank,
-  input  logic [ENTRY_BITS-1:0] chain_entry,
+  input  logic broadcast_valid,
+  input  logic [BANK_BITS-1:0] broadcast_bank,
+  input  logic [ENTRY_BITS-1:0] broadcast_entry,
   input  logic [BANKS-1:0] chain_hit,
   output logic [BANKS-1:0] pred_valid,
-  output logic [ENTRY_BITS-1:0] pred_entry,
-  output logic pred_hit,
+  output logic [BANKS-1:0][ENTRY_BITS-1:0] pred_entry,
+  output logic [BANKS-1:0] pred_hit,
 
   // releases between banks
   input  logic [BANKS-1:0] chain_release_valid,
   input  logic [BANKS-1:0][BANK_BITS-1:0] chain_release_bank,
   input  logic [BANKS-1:0][ENTRY_BITS-1:0] chain_release_entry,
   output logic [BANKS-1:0][BANKS-1:0] release_valid,
-  output logic [BANKS*ENTRY_BITS-1:0] release_entry,
+  output logic [BANKS-1:0][BANKS*ENTRY_BITS-1:0] release_entry,
 
   output logic b_error
 );
@@ -51,45 +51,70 @@ module tapir_bresp
   assign b_current = b_fire && ingress_open && (axi_bid[TAG_BITS-1] == epoch);
   assign b_bank = axi_bid[ENTRY_BITS +: BANK_BITS];
 
+  logic [BANKS-1:0] bdone_load;
+
+  // decode the completing bank
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bdone_load[bank] = b_current && (b_bank == BANK_BITS'(bank));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       bdone_valid <= '0;
       b_error <= 1'b0;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bdone_valid[bank] <= b_current && (b_bank == BANK_BITS'(bank));
-      end
+      bdone_valid <= bdone_load;
       b_error <= b_fire && axi_bresp[1];
     end
   end
 
+  // copy the entry for each bank
   always_ff @(posedge clk) begin
-    bdone_entry <= axi_bid[ENTRY_BITS-1:0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bdone_load[bank]) begin
+        bdone_entry[bank] <= axi_bid[ENTRY_BITS-1:0];
+      end
+    end
   end
 
   // hits for the new line
   logic hit_valid_q;
   logic [BANK_BITS-1:0] hit_bank_q;
+  logic [ENTRY_BITS-1:0] hit_entry_q;
+  logic [BANKS-1:0] pred_load;
+
+  // decode the new line's bank
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pred_load[bank] = hit_valid_q && (hit_bank_q == BANK_BITS'(bank));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       hit_valid_q <= 1'b0;
       pred_valid <= '0;
     end else begin
-      hit_valid_q <= chain_valid;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        pred_valid[bank] <= hit_valid_q && (hit_bank_q == BANK_BITS'(bank));
-      end
+      hit_valid_q <= broadcast_valid;
+      pred_valid <= pred_load;
     end
   end
 
-  logic [ENTRY_BITS-1:0] hit_entry_q;
-
   always_ff @(posedge clk) begin
-    hit_bank_q <= chain_bank;
-    hit_entry_q <= chain_entry;
-    pred_entry <= hit_entry_q;
-    pred_hit <= |chain_hit;
+    hit_bank_q <= broadcast_bank;
+    hit_entry_q <= broadcast_entry;
+  end
+
+  // copy the result for the new line's bank
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (pred_load[bank]) begin
+        pred_entry[bank] <= hit_entry_q;
+        pred_hit[bank] <= |chain_hit;
+      end
+    end
   end
 
   // source banks whose release names this target bank
@@ -100,18 +125,37 @@ module tapir_bresp
   endfunction
 
   // route releases to the successor's bank
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      release_valid <= '0;
-    end else begin
-      for (int target = 0; target < BANKS; target++) begin
-        release_valid[target] <= chain_release_valid & released_to(BANK_BITS'(target));
-      end
+  logic [BANKS-1:0][BANKS-1:0] release_load;
+  logic [BANKS*BANKS-1:0] release_load_flat;
+  logic [BANKS*BANKS*ENTRY_BITS-1:0] release_entry_q;
+
+  always_comb begin
+    for (int target = 0; target < BANKS; target++) begin
+      release_load[target] = chain_release_valid & released_to(BANK_BITS'(target));
     end
   end
 
   always_ff @(posedge clk) begin
-    release_entry <= chain_release_entry;
+    if (!core_rst_n) begin
+      release_valid <= '0;
+    end else begin
+      release_valid <= release_load;
+    end
+  end
+
+  // Icarus takes no two variable indices into a packed array here.
+  assign release_load_flat = release_load;
+  assign release_entry = release_entry_q;
+
+  // copy each source's entry for the target bank
+  always_ff @(posedge clk) begin
+    for (int target = 0; target < BANKS; target++) begin
+      for (int source = 0; source < BANKS; source++) begin
+        if (release_load_flat[target*BANKS + source]) begin
+          release_entry_q[(target*BANKS + source)*ENTRY_BITS +: ENTRY_BITS] <= chain_release_entry[source];
+        end
+      end
+    end
   end
 
 endmodule

@@ -45,12 +45,12 @@ module tapir_csr
   input  logic [BANKS-1:0][VLINE_BITS-1:0] fault_line,
   input  logic [BANKS-1:0] inject_armed,
 
-  // commands to the banks
+  // commands to the banks, one copy per bank
   output logic [BANKS-1:0] cmd_valid,
-  output logic cmd_drop,
+  output logic [BANKS-1:0] cmd_drop,
   output logic [BANKS-1:0] inject_valid,
-  output logic [1:0] inject_mode,
-  output logic inject_word
+  output logic [BANKS-1:0][1:0] inject_mode,
+  output logic [BANKS-1:0] inject_word
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5452_4F42;
@@ -258,18 +258,31 @@ module tapir_csr
   assign command_edge = command_pulse_q && !command_seen_q;
   assign inject_edge = inject_pulse_q && !inject_seen_q;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      cmd_valid <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        cmd_valid[bank] <= command_edge && (command_bank_q == BANK_BITS'(bank)) && fault_valid[bank];
-      end
+  logic [BANKS-1:0] command_load;
+  logic [BANKS-1:0] inject_load;
+
+  // decode the target bank
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      command_load[bank] = command_edge && (command_bank_q == BANK_BITS'(bank)) && fault_valid[bank];
+      inject_load[bank] = inject_edge && (inject_bank_q == BANK_BITS'(bank));
     end
   end
 
   always_ff @(posedge clk) begin
-    cmd_drop <= command_drop_q;
+    if (!core_rst_n) begin
+      cmd_valid <= '0;
+    end else begin
+      cmd_valid <= command_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (command_load[bank]) begin
+        cmd_drop[bank] <= command_drop_q;
+      end
+    end
   end
 
   // The register-domain reset disarms injection in every bank by sending
@@ -277,14 +290,16 @@ module tapir_csr
   always_ff @(posedge clk) begin
     if (!config_rst_n) begin
       inject_valid <= '1;
-      inject_mode <= 2'd0;
-      inject_word <= 1'b0;
+      inject_mode <= '0;
+      inject_word <= '0;
     end else begin
+      inject_valid <= inject_load;
       for (int bank = 0; bank < BANKS; bank++) begin
-        inject_valid[bank] <= inject_edge && (inject_bank_q == BANK_BITS'(bank));
+        if (inject_load[bank]) begin
+          inject_mode[bank] <= inject_mode_q;
+          inject_word[bank] <= inject_word_q;
+        end
       end
-      inject_mode <= inject_mode_q;
-      inject_word <= inject_word_q;
     end
   end
 

@@ -21,15 +21,20 @@ module tapir_ingress
   input  logic [BANKS-1:0][ENTRY_BITS-1:0] free1_entry,
   input  logic [BANKS-1:0] wbuf_credit,
 
-  // allocation and hash broadcast
+  // allocation and hash broadcast, one copy per bank
   output logic [BANKS-1:0] alloc_valid,
-  output logic [STREAM_BITS-1:0] alloc_stream,
-  output logic [VLINE_BITS-1:0] alloc_line,
-  output logic alloc_poison,
-  output logic chain_valid,
-  output logic [HASH_BITS-1:0] chain_hash,
-  output logic [BANK_BITS-1:0] chain_bank,
-  output logic [ENTRY_BITS-1:0] chain_entry,
+  output logic [BANKS-1:0][STREAM_BITS-1:0] alloc_stream,
+  output logic [BANKS-1:0][VLINE_BITS-1:0] alloc_line,
+  output logic [BANKS-1:0] alloc_poison,
+  output logic [BANKS-1:0] chain_valid,
+  output logic [BANKS-1:0][HASH_BITS-1:0] chain_hash,
+  output logic [BANKS-1:0][BANK_BITS-1:0] chain_bank,
+  output logic [BANKS-1:0][ENTRY_BITS-1:0] chain_entry,
+
+  // broadcast for the hit collection
+  output logic broadcast_valid,
+  output logic [BANK_BITS-1:0] broadcast_bank,
+  output logic [ENTRY_BITS-1:0] broadcast_entry,
 
   // bank data buses
   output logic [BANKS-1:0] wdata_valid,
@@ -75,6 +80,7 @@ module tapir_ingress
   logic [BANKS-1:0][SLOT_BITS-1:0] send_slot_q;
   logic [BANKS-1:0] alloc_valid_q;
   logic chain_valid_q;
+  logic [BANK_BITS-1:0] chain_bank_q;
   logic [ENTRY_BITS-1:0] chain_entry_q;
 
   logic accept;
@@ -87,6 +93,7 @@ module tapir_ingress
   logic [SLOT_BITS-1:0] free_slot;
   logic slot_available;
   logic allocate;
+  logic [BANKS-1:0] alloc_load;
   logic head_take;
   logic head_load;
   logic skid_load;
@@ -136,6 +143,13 @@ module tapir_ingress
 
   // allocate the head line
   assign allocate = head_valid_q && ingress_open && offer_valid[head_bank] && slot_available;
+
+  // decode the allocating bank
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      alloc_load[bank] = allocate && (head_bank == BANK_BITS'(bank));
+    end
+  end
 
   // skid pair control
   assign head_take = !head_valid_q || allocate;
@@ -191,27 +205,87 @@ module tapir_ingress
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       alloc_valid_q <= '0;
+    end else begin
+      alloc_valid_q <= alloc_load;
+    end
+  end
+
+  // The broadcast valid and its bank copies share one D input, so each is
+  // kept, or synthesis would merge them into one register again.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       chain_valid_q <= 1'b0;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        alloc_valid_q[bank] <= allocate && (head_bank == BANK_BITS'(bank));
-      end
       chain_valid_q <= allocate;
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_stream <= head_stream;
-    alloc_line <= head_line;
-    alloc_poison <= head_header_q[HDR_POISON];
-    chain_hash <= line_hash(head_line);
-    chain_bank <= head_bank;
+    chain_bank_q <= head_bank;
     chain_entry_q <= offer_entry[head_bank];
   end
 
   assign alloc_valid = alloc_valid_q;
-  assign chain_valid = chain_valid_q;
-  assign chain_entry = chain_entry_q;
+  assign broadcast_valid = chain_valid_q;
+  assign broadcast_bank = chain_bank_q;
+  assign broadcast_entry = chain_entry_q;
+
+  // copy the fields for each bank
+  // Every bank has its own copy, placed at its pins, because one register
+  // for all eight banks cannot reach the outer banks in time.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_copy
+    logic valid_q;
+    logic alloc_clk;
+    logic chain_clk;
+    logic [STREAM_BITS-1:0] stream_q;
+    logic [VLINE_BITS-1:0] line_q;
+    logic poison_q;
+    logic [HASH_BITS-1:0] hash_q;
+    logic [BANK_BITS-1:0] bank_q;
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= allocate;
+      end
+    end
+
+    tapir_clock_gate u_gate_alloc (
+      .clk         (clk),
+      .enable      (alloc_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (alloc_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      stream_q <= head_stream;
+      line_q <= head_line;
+      poison_q <= head_header_q[HDR_POISON];
+    end
+
+    tapir_clock_gate u_gate_chain (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
+      hash_q <= line_hash(head_line);
+      bank_q <= head_bank;
+      entry_q <= offer_entry[head_bank];
+    end
+
+    assign chain_valid[bank] = valid_q;
+    assign alloc_stream[bank] = stream_q;
+    assign alloc_line[bank] = line_q;
+    assign alloc_poison[bank] = poison_q;
+    assign chain_hash[bank] = hash_q;
+    assign chain_bank[bank] = bank_q;
+    assign chain_entry[bank] = entry_q;
+  end
 
   // bus schedule of each bank
   // A bus that carries word 0 now carries word 1 of the same line next.

@@ -24,13 +24,13 @@ module tapir_xlat_arb
   input  logic xlat_rsp_valid,
   input  logic [63:0] xlat_rsp,
 
-  // responses to the banks
+  // responses to the banks, one copy per bank
   output logic [BANKS-1:0] xrsp_valid,
-  output logic [ENTRY_BITS-1:0] xrsp_entry,
-  output logic xrsp_fault,
-  output logic [CODE_BITS-1:0] xrsp_code,
-  output logic [PLINE_BITS-1:0] xrsp_line,
-  output logic [ATTR_BITS-1:0] xrsp_attr
+  output logic [BANKS-1:0][ENTRY_BITS-1:0] xrsp_entry,
+  output logic [BANKS-1:0] xrsp_fault,
+  output logic [BANKS-1:0][CODE_BITS-1:0] xrsp_code,
+  output logic [BANKS-1:0][PLINE_BITS-1:0] xrsp_line,
+  output logic [BANKS-1:0][ATTR_BITS-1:0] xrsp_attr
 );
 
   localparam int SLOTS = 2;
@@ -184,22 +184,52 @@ module tapir_xlat_arb
                             && (xlat_rsp[XRSP_TAG_LSB + TAG_BITS - 1] == epoch);
   assign response_bank = xlat_rsp[XRSP_TAG_LSB + ENTRY_BITS +: BANK_BITS];
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      xrsp_valid <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        xrsp_valid[bank] <= response_current && (response_bank == BANK_BITS'(bank));
-      end
+  logic [BANKS-1:0] response_load;
+
+  // decode the responding bank
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      response_load[bank] = response_current && (response_bank == BANK_BITS'(bank));
     end
   end
 
   always_ff @(posedge clk) begin
-    xrsp_entry <= xlat_rsp[XRSP_TAG_LSB +: ENTRY_BITS];
-    xrsp_fault <= xlat_rsp[XRSP_FAULT];
-    xrsp_line <= xlat_rsp[XRSP_LINE_LSB +: PLINE_BITS];
-    xrsp_attr <= xlat_rsp[XRSP_ATTR_LSB +: ATTR_BITS];
-    xrsp_code <= xlat_rsp[XRSP_CODE_LSB +: CODE_BITS];
+    if (!core_rst_n) begin
+      xrsp_valid <= '0;
+    end else begin
+      xrsp_valid <= response_load;
+    end
+  end
+
+  // copy the response fields for each bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_response
+    logic response_clk;
+    logic [ENTRY_BITS-1:0] entry_q;
+    logic fault_q;
+    logic [PLINE_BITS-1:0] line_q;
+    logic [ATTR_BITS-1:0] attr_q;
+    logic [CODE_BITS-1:0] code_q;
+
+    tapir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (response_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+      entry_q <= xlat_rsp[XRSP_TAG_LSB +: ENTRY_BITS];
+      fault_q <= xlat_rsp[XRSP_FAULT];
+      line_q <= xlat_rsp[XRSP_LINE_LSB +: PLINE_BITS];
+      attr_q <= xlat_rsp[XRSP_ATTR_LSB +: ATTR_BITS];
+      code_q <= xlat_rsp[XRSP_CODE_LSB +: CODE_BITS];
+    end
+
+    assign xrsp_entry[bank] = entry_q;
+    assign xrsp_fault[bank] = fault_q;
+    assign xrsp_line[bank] = line_q;
+    assign xrsp_attr[bank] = attr_q;
+    assign xrsp_code[bank] = code_q;
   end
 
 endmodule

@@ -39,3 +39,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# scan ports in the functional mode, held to the fabric side's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+# scan shift at 100 MHz: the tester's budget of 3 ns on either side
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# functional ports keep their functional budgets in scan shift
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "xlat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 1.176]
+output_ns = [0.0, 1.176]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
