@@ -135,6 +135,20 @@ commits at most one line every four cycles: it lowers its commit request for
 two cycles after a grant, and the top never grants it twice in a row, which
 leaves two SRAM cycles in every four to the writes. Four banks together sustain one line a cycle.
 
+Sizing
+~~~~~~
+
+``ENTRIES`` is 26. An entry lives from allocation to its B response: at the
+stated latencies (translation within 20 cycles, B response within 40) and
+with the block's own stages, that is up to about 80 cycles, and a bank at one
+line every four cycles then holds about 20 lines. The single-bank rate needs
+more, because the commit side runs exactly at capacity and lines queue for
+their commit slot. The ``single_bank`` run measured 249 lines per 1,000
+cycles at 24 entries and 250 at 26 and at 32. Synthesis gives 21,502 cells a
+bank at 24 entries, 23,055 at 26, 24,665 at 28 and 28,241 at 32, and
+placement adds about 1,350, so 26 entries, 24,404 cells as placed, come
+nearest the estimate of 24,000.
+
 Bank interface
 ~~~~~~~~~~~~~~
 

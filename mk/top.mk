@@ -25,8 +25,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Synthesis with the bank as a black box. It needs no bank view, so CI can
 # run it before the bank is hardened.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/tapir_rob/canonicalize.tcl flow/tapir_rob/flow.sdc constraints/tapir_rob_common.tcl \
-		flow/tapir_rob/config.mk flow/tapir_rob/synth_blackbox.tcl
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/tapir_rob/canonicalize.tcl flow/tapir_rob/flow.sdc \
+		constraints/tapir_rob_common.tcl flow/tapir_rob/config.mk
 	$(TOP_ORFS) ADDITIONAL_LEFS= BANK_LIBS= do-yosys-canonicalize do-yosys
 
 # CI holds this netlist to the constraints with sign-off's early run.

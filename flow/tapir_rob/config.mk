@@ -13,7 +13,7 @@ export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.loa
 # see flow.sdc. Sign-off reads each mode's own file.
 export SDC_FILE = flow/tapir_rob/flow.sdc
 export SYNTH_BLACKBOXES = tapir_bank
-export SYNTH_CANONICALIZE_TCL = flow/tapir_rob/synth_blackbox.tcl
+export SYNTH_CANONICALIZE_TCL = flow/tapir_rob/canonicalize.tcl
 
 BANK_VIEWS ?= build/tapir_bank/views
 BANK_LIBS ?= $(BANK_VIEWS)/tapir_bank_slow.lib
