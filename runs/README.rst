@@ -65,3 +65,48 @@ records beside this file describe the runs that decided something.
      - not run
      - 5,258 um2 (54.1%)
      - Bank placement at 54% utilization
+   * - top, placeholder bank abstract, synthesis
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 7,183 um2 (48,629 cells)
+     - First synthesis of the top
+   * - top, placeholder bank abstract
+     - floorplan and power grid
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - die 852.768 x 169.560 um
+     - Top outline and bank placement
+   * - top, shared bank-facing registers
+     - global placement and repair
+     - -293.8
+     - -23,385
+     - +1.3 (ideal clocks)
+     - 
+     - not run
+     - 
+     - Global placement of the top
+   * - top, per-bank registers
+     - global placement and repair
+     - -591.2
+     - -81,549
+     - +2.4 (ideal clocks)
+     - 
+     - not run
+     - 9,643 um2 (60,172 cells)
+     - Global placement of the top
+   * - top, per-bank registers
+     - trial global route
+     - -670.7
+     - -297,661
+     - not run
+     - 302,695 (M6 200,005)
+     - not run
+     - 9,643 um2
+     - Trial global route of the top

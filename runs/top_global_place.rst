@@ -1,13 +1,13 @@
 Global placement of the top
 ===========================
 
-``make top-place`` placed the synthesized top (the real RTL, with the
-bank's port list in place of ``rtl/tapir_bank.sv``, see the record of the
-first synthesis) around the placeholder bank abstract, on 4 threads. Global
-placement took 10 minutes 22 seconds and the placement-stage repair
-2 minutes 54 seconds. Timing was then reported at the slow corner with
+``make top-place`` placed the synthesized top (48,629 cells, see the record
+of the first synthesis) around the placeholder bank abstract, on 4 threads.
+Global placement took 14 minutes 46 seconds and the placement-stage repair
+3 minutes 44 seconds. Timing was then reported at the slow corner with
 sign-off's functional constraints and placement parasitics
-(``report_timing.tcl``).
+(``report_timing.tcl``). The scan enable figures and the first figure on
+the channels come from runs on the earlier RTL of that record.
 
 Scan enable
 -----------
@@ -53,17 +53,23 @@ Channels
 Global placement left 842 of 58,705 cells outside the top region, pulled
 towards the outer banks' pins over the inner banks and into the channels.
 Placement blockages over the banks and channels (``channels.tcl``) did not
-change that, and the placement came out the same. Detailed placement, with its default reach of 500 sites, then failed on two
-repeaters (``DPL-0036``) that the resizer had put over the outer banks. A
-reach of 300 um let it finish in principle, but it had not ended after
-16 minutes. A hook before detailed placement (``detail_place.tcl``) now moves
+change that, and the placement came out the same. Detailed placement, with
+its default reach of 500 sites, then failed on two repeaters (``DPL-0036``)
+that the resizer had put over the outer banks. With a reach of 300 um it had
+not finished after 16 minutes. A hook before detailed placement (``detail_place.tcl``) now moves
 each cell outside the top region to the near edge of the region at its own
-height, which is where a driver of a bank wire belongs. It moved 1,476 cells,
-and detailed placement then took 4 minutes 13 seconds with a largest
-displacement of 5.8 um.
+height, which is where a driver of a bank wire belongs. It moved 1,558 cells,
+and detailed placement then took 4 minutes 10 seconds with a largest
+displacement of 4.9 um.
 
 Worst paths
 -----------
+
+.. code-block:: text
+
+   worst slack max -591.2
+   tns max -81549.3
+   worst slack min 2.4
 
 .. list-table:: Failing endpoints at the slow corner, by start and end
    :header-rows: 1
@@ -73,58 +79,75 @@ Worst paths
      - Worst (ps)
      - Total (ps)
      - Worst endpoint
-   * - register, bank
-     - 264
-     - -293.8
-     - -18,062
-     - ``u_bank1/release_entry[32]``
    * - bank, register
-     - 79
-     - -131.1
-     - -4,144
-     - ``u_ingress/alloc_valid[4]``
+     - 294
+     - -591.2
+     - -47,365
+     - ``u_ingress/g_copy[2].entry_q[4]``
+   * - register, register
+     - 372
+     - -355.7
+     - -32,300
+     - ``u_ingress/g_bus[1].data_q[12]``
+   * - register, bank
+     - 7
+     - -138.0
+     - -476
+     - ``u_bank1/chain_valid``
+   * - port, register
+     - 4
+     - -62.1
+     - -102
+     - ``u_commit/reserved_q[2]``
    * - bank, scan port
      - 12
-     - -192.4
-     - -877
-     - ``scan_out[12]``
+     - -193.4
+     - -1,004
+     - ``scan_out[13]``
    * - bank, bank
      - 16
      - -18.9
      - -303
      - ``u_bank0/scan_in[1]``
 
-The worst paths run from the top's registers to the outer banks' inputs,
-which must arrive 450 ps after the clock. ``u_bresp/release_entry`` is one
-register for all eight banks, so the placer puts it near the middle of the
-top region, and its nets cross the whole inner bank and a channel to reach
-``u_bank0`` and ``u_bank1``:
+The worst paths start at the banks' free-entry outputs. ``free0_entry`` of
+``u_bank3`` leaves the bank at 447 ps, crosses 187 ps of unbuffered wire into
+the top region, and then passes about ten levels of the allocation logic
+before it reaches the entry registers of the ingress, 1,695 ps after the
+edge:
 
 .. code-block:: text
 
-   u_bresp/release_entry[32]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)      62.8
-   u_bresp/_367_/Y (INVx4_ASAP7_75t_L)                           126.2
-   ... six repeaters ...
-   wire37474/Y (BUFx16f_ASAP7_75t_L)                             704.8
-   u_bank0/release_entry[32] (tapir_bank)                        759.2
-   library setup time                                           -691.0
-   slack (VIOLATED)                                             -309.2
+   u_bank3/free0_entry[4] (tapir_bank)                           447.3
+   u_ingress/_13769_/A (XOR2x1_ASAP7_75t_SL)                     634.7
+   ... nine gates and five repeaters ...
+   u_ingress/g_copy[2].entry_q[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1694.7
+   slack (VIOLATED)                                             -591.2
 
-Three causes add up. The broadcast registers (``release_entry``,
-``chain_*``, ``alloc_*``, ``xrsp_*``, ``bdone_entry``) have one copy for both
-sides of the top region. Placement parasitics take every wire at the
-average signal-layer resistance (32 ohm/um), where the plan counts on M6 at
-12 ohm/um, so a 290 um wire reads about 2.7 times slower than it will be
-routed. And the repeaters sit where the route runs over the banks, where
-no row can hold them. The bank to register paths are the same wires in the
-other direction, with 715 ps left after the placeholder's 426 ps
-clock-to-output. The scan paths end at bank pins and ports directly, because
-the top's chains are not stitched yet.
+The bank's budget gives its outputs 750 ps outside the bank, and this logic
+alone takes more than 1,000 ps. The free entries must be registered on
+arrival in the top before the allocation uses them, as the other bank
+outputs are.
 
-The fix that the RTL can take is a copy of each broadcast register for the
-west and for the east banks, placed at the edge of the top region that
-faces them. The routed timing will show how much of the rest the M6 wires
-recover.
+The register to register paths run inside the ingress. The waiting-line
+state (``slot_started_q``) drives the select of each bank bus's 256-bit
+multiplexer through four repeated wires, and the select fans out to 119
+loads before the bus registers, which the placer spreads towards their
+banks across the 284 um of the top region. A register stage for the select,
+or bus registers kept beside the waiting lines, would take this off the
+cycle.
+
+The register to bank paths are what remains of the earlier broadcast
+misses: ``u_ingress/broadcast_valid`` still has one copy for both sides and
+reaches ``u_bank1/chain_valid`` at 588 ps against the bank's 450 ps. On the
+earlier RTL, 264 such endpoints failed by up to 293.8 ps from the single
+``u_bresp/release_entry`` register. Placement parasitics also take every
+wire at the average signal-layer resistance (32 ohm/um), where the bank
+wires will run on M6 at 12 ohm/um, so a bank wire reads about 2.7 times
+slower here than on M6.
+
+The scan paths end at bank pins and ports directly, because the top's chains
+are not stitched yet.
 
 Not checked: scan stitching at the top, clock tree, hold with real clocks,
 and the fast corner. Every figure rests on the placeholder bank abstract.

@@ -20,7 +20,7 @@ channels take 4\ *w* + 2\ *c*, which is two thirds of the die:
    W = 1.5\,(4w + 2c) = 6w + 3c, \qquad H = 2h + c
 
 With *w* = 137.160 um, *h* = 79.920 um and *c* = 10 um this is 852.96 x
-169.84 um, which matches the plan's first estimate of 850 x 170 um.
+169.84 um, which matches the first estimate of 850 x 170 um.
 
 Two effects of the tools move the figures slightly:
 
@@ -61,6 +61,14 @@ of the die after snapping is placed again one track further in.
 
 With the bank outline from the bank flow's configuration (137.064 x
 80.184 um) the same rules give 852.228 x 170.100 um.
+
+The floorplan was also run, through the grid and the pins, on the abstract
+that the bank flow wrote from its placed bank, 130.344 x 80.184 um. The
+scripts took it unchanged: the die came out at 811.890 x 170.100 um, the
+channels at 9.960, 9.864 and 9.720 um, and every bank row landed on the
+bank's M5 straps (96 cuts on ``u_bank2``). That bank is narrower, so the
+strip is 4.77:1 rather than 5:1. The outline keeps the top region at a third
+of the width, and a strip of 5:1 needs banks about 137 um wide.
 
 Placement
 ---------
@@ -130,5 +138,5 @@ lies at 426.396 um, 12 nm from the die's centre. The bump pattern has 119
 sites, 68 for VDD and 51 for VSS, in 34 columns and 7 rows at 25 um.
 
 Not checked: the figures rest on the placeholder abstract, whose pins are
-all on its inner edge and the inner 30 um of its long edges, as the plan
-gives them.
+all on its inner edge and the inner 30 um of its long edges, as the
+specification gives them.

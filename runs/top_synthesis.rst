@@ -31,7 +31,7 @@ Of these, 13,928 are flops, 65 are clock gates and 12,003 are buffers and
 inverters, most of them ABC's fanout buffers, which the floorplan step
 removes again. SLVT cells are 17.8% of the total. The area is 7,183 um2.
 
-The plan expected about 24,000 cells, with 4,600 flops for the AW and W
+The first estimate was about 24,000 cells, with 4,600 flops for the AW and W
 queue. The queue came out at 4,544 flops, but the ingress holds another
 5,200: the four waiting lines (2,080), the eight bank bus registers (2,048)
 and the input and head registers (1,126), with their multiplexers.
@@ -49,7 +49,9 @@ Two problems stopped the first attempts:
 - ``tapir_bank`` declared ``ENTRIES`` as a module parameter. A black box
   keeps it, so the netlist instantiated ``tapir_bank #(.ENTRIES(24))``, and
   OpenROAD's Verilog reader stopped on it (``STA-0171 ... syntax error``).
-  The bank now takes ``ENTRIES`` from ``tapir_pkg`` alone.
+  The bank now takes ``ENTRIES`` from ``tapir_pkg``, but slang still copies
+  the local value onto each black-box instance, so a canonicalize hook
+  (``canonicalize.tcl``) removes it before the netlist is written.
 
 An earlier RTL (``ENTRIES`` at 24, one ``release_entry`` register for all
 banks) gave 44,765 cells and 12,618 flops.

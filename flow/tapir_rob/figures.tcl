@@ -25,8 +25,8 @@ if {$stage eq "place"} {
 }
 
 # Render the whole die. The renderer leaves out cells narrower than a
-# pixel, so the placed top needs about 0.15 um a pixel.
-set width [expr {$stage eq "place" ? 6000 : 3000}]
+# pixel, so the placed top needs about 0.2 um a pixel.
+set width [expr {$stage eq "place" ? 4500 : 3000}]
 set die [[ord::get_db_block] getDieArea]
 gui::save_image $figure 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] $width 0 $options
 rename $options ""

@@ -7,6 +7,7 @@ if {$bank_master eq "NULL"} {
 }
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+
 # Channels are at most 10 um. place_macro may move each bank by half an M5
 # track (0.048 um) to put its pins on the tracks, so the nominal channel is
 # one track narrower.
@@ -19,6 +20,9 @@ foreach lib [[ord::get_db] getLibs] {
   if {$site ne "NULL"} {
     break
   }
+}
+if {$site eq "NULL"} {
+  error "outline: no site $::env(PLACE_SITE) in the libraries"
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]

@@ -1,9 +1,6 @@
 # Top power grid
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die dx]]
-set die_height [ord::dbu_to_microns [$die dy]]
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -38,8 +35,8 @@ foreach shift {-4.0 0.0 4.0} {
     -offset [expr {$vss_bump_x + $shift}] -extend_to_boundary
 }
 
-# Pitches above M6 follow the closing notes: pdngen's default cut arrays
-# break the V6 spacing and the M8-M9 rules.
+# Set the cut pitch above M6: pdngen's default cut arrays break the kit's V6
+# spacing and its M8 to M9 rules.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -49,10 +46,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Bank landing rows
 # An outer bank's bus crosses the inner bank of its row on M6, so power
-# reaches every bank only in narrow M6 rows, one every 20 um, alternating
-# VDD and VSS. A 0.16 um row blocks five M6 tracks. It takes the bank's M5
-# straps (its power pins) below and the die's M7 straps above. The halo
-# keeps the top grid's M5 and M6 straps off the banks and the channels.
+# reaches every bank only in narrow M6 rows, one every 20 um from 10 um
+# above the bank's lower edge, VDD and VSS in turn. A row of 0.16 um blocks
+# six M6 tracks with its spacing. It takes the bank's M5 straps (its power
+# pins) below and the die's M7 straps above. The halo keeps the top grid's
+# M5 and M6 straps 5 um clear of the banks, so the channels stay free.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tapir_bank"} {

@@ -48,7 +48,7 @@ are estimates. Nothing is signed off yet.
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks, which is not a spread pattern | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 | bench `latency` | met |
-| core clock 850 MHz at SS, 0.63 V, 100 C | bank placed: +51.6 ps setup (ideal clock); top at global placement: -294 ps | runs records | bank met at placement; top open |
+| core clock 850 MHz at SS, 0.63 V, 100 C | bank placed: +51.6 ps setup (ideal clock); top at global placement: -591 ps | runs records | bank met at placement; top open |
 | hold at FF | bank placed: -0.4 ps before the clock tree and hold repair | runs records | not run after the clock tree |
 | partition utilization 54% | 54.1% | `make check-floorplan` | met at placement |
 | bank cells about 24,000 | 23,055 synthesized, 24,404 placed (ENTRIES = 26) | `runs/bank_outline.rst` | |
@@ -87,11 +87,24 @@ Open (each stands in `signoff/pending` or below):
 
 - the top's mutant score is 80% against the bar of 85%; survivors need
   better tests;
-- the top missed setup by 294 ps at global placement, on paths from one
-  shared register set to all eight banks. Every bank input now has its own
-  register, and the top has not been placed again since. The top floorplan
-  still uses a placeholder bank abstract of 137.16 x 79.92 um; the placed
-  bank is 130.344 x 80.184 um;
+- the top misses setup by 591 ps at global placement (placeholder bank
+  abstract, per-bank register copies in). The worst paths take the banks'
+  `free0_entry` and `free1_entry` unregistered into about ten levels of
+  allocation logic after a 187 ps wire; next come the waiting-line selects
+  that fan out to 119 loads across the top region, and `broadcast_valid`,
+  which still has one copy for both sides. These need RTL changes: register
+  the offered entries on arrival, stage the bus selects, and copy the
+  broadcast valid per side;
+- the top floorplan uses a placeholder bank abstract of 137.16 x 79.92 um.
+  With the placed bank's 130.344 x 80.184 um the die would be 811.890 x
+  170.100 um, only 4.77:1, so the bank outline must be settled against both
+  the 5:1 strip and the 54% utilization before RTL freeze;
+- the top's scan chains are not stitched: the shared stitch script needs
+  per-clock chains, chains that start at a bank's scan output, and must
+  never remove a macro;
+- the top's sign-off configuration names bank views under
+  `build/tapir_bank/views`, which the bank flow does not write yet, and needs
+  a typical view of the bank;
 - the trial top global route overflows over the inner banks (the router
   takes only three M6 tracks a gcell as free there); the cause is not found;
 - the top's own cell count (about 48,600 with buffers) is three times the
