@@ -37,8 +37,8 @@ checks of both levels. It ends with a line `ci: N passed, N failed`.
 
 ## Targets against results
 
-Figures come from commit 9f2ff36 (testbench and mutants, CI dry run of
-.ci/run) and from the flow runs recorded in `runs/` ("Bank placement at 54%
+Figures come from commits 9f2ff36 and 4d9d1bd (testbench and mutants, two
+CI dry runs of .ci/run, with equal figures) and from the flow runs recorded in `runs/` ("Bank placement at 54%
 utilization", "Global placement of the top", "Trial global route of the
 top"). Figures on SRAM paths rest on the kit's typical-only SRAM views and
 are estimates. Nothing is signed off yet.
