@@ -240,6 +240,8 @@ package tapir_ref_pkg;
     bit tag_busy[512];
     int id_line[512];
     bit id_busy[512];
+    int busy_tags;
+    int busy_ids;
     bit epoch;
     int generation;
     counters_t expected;
@@ -273,6 +275,8 @@ package tapir_ref_pkg;
         inject_mode[b] = 0;
         inject_word[b] = 0;
       end
+      busy_tags = 0;
+      busy_ids = 0;
       epoch = 0;
       generation = 0;
       errors = 0;
@@ -488,6 +492,7 @@ package tapir_ref_pkg;
         line.xlat_outstanding = 1;
         line.requests++;
       end
+      busy_tags += tag_busy[tag] ? 0 : 1;
       tag_busy[tag] = 1;
     endfunction
 
@@ -525,6 +530,7 @@ package tapir_ref_pkg;
     // translation response, in the cycle it is on xlat_rsp
     function void response(logic [8:0] tag, bit fault, logic [7:0] code, longint cycle);
       tapir_line line;
+      busy_tags -= tag_busy[tag] ? 1 : 0;
       tag_busy[tag] = 0;
       if (tag_line[tag] < 0) begin
         return;
@@ -587,6 +593,7 @@ package tapir_ref_pkg;
       if (id_busy[awid]) begin
         error($sformatf("AW ID %03h reused while a write with it is outstanding", awid));
       end
+      busy_ids += id_busy[awid] ? 0 : 1;
       id_busy[awid] = 1;
       id_line[awid] = int'(seq);
       if (!line.translated || line.translated_cycle >= cycle) begin
@@ -688,6 +695,7 @@ package tapir_ref_pkg;
         error($sformatf("B response for ID %03h with no write outstanding", id));
         return;
       end
+      busy_ids--;
       id_busy[id] = 0;
       line = lines[id_line[id]];
       line.b_done = 1;
@@ -849,21 +857,11 @@ package tapir_ref_pkg;
     endfunction
 
     function int outstanding_translations();
-      int count;
-      count = 0;
-      foreach (tag_busy[t]) begin
-        count += tag_busy[t];
-      end
-      return count;
+      return busy_tags;
     endfunction
 
     function int outstanding_writes();
-      int count;
-      count = 0;
-      foreach (id_busy[t]) begin
-        count += id_busy[t];
-      end
-      return count;
+      return busy_ids;
     endfunction
 
     // translations and writes issued before the last core reset

@@ -230,6 +230,7 @@ module tapir_rob_tb;
     logic [41:0] vline;
     bit poison;
     int gap;
+    longint at;
   } offer_t;
 
   offer_t link_queue[$];
@@ -239,12 +240,15 @@ module tapir_rob_tb;
   longint link_hold_until = 0;
   logic [41:0] stream_address[256];
 
-  function automatic void offer(logic [7:0] stream, logic [41:0] vline, bit poison = 1'b0, int gap = 0);
+  // queue a line, offered after gap idle cycles and not before cycle at
+  function automatic void offer(logic [7:0] stream, logic [41:0] vline, bit poison = 1'b0, int gap = 0,
+                                longint at = 0);
     offer_t item;
     item.stream = stream;
     item.vline = vline;
     item.poison = poison;
     item.gap = gap;
+    item.at = at;
     link_queue.push_back(item);
   endfunction
 
@@ -270,7 +274,7 @@ module tapir_rob_tb;
     if (!link_offering) begin
       if (link_queue.size() > 0 && link_queue[0].gap > 0) begin
         link_queue[0].gap = link_queue[0].gap - 1;
-      end else if (link_queue.size() > 0 && cycle + 1 >= link_hold_until) begin
+      end else if (link_queue.size() > 0 && cycle + 1 >= link_hold_until && cycle + 1 >= link_queue[0].at) begin
         link_offer = link_queue.pop_front();
         link_offering = 1'b1;
       end
@@ -1414,7 +1418,7 @@ module tapir_rob_tb;
     first_stream = bank_stream(first_bank, $urandom_range(30, 0));
     second_stream = same_bank ? bank_stream(first_bank, $urandom_range(30, 0))
                               : bank_stream((first_bank + $urandom_range(7, 1)) % 8, $urandom_range(30, 0));
-    for (int i = $urandom_range(5, 0); i > 0; i--) begin
+    for (int i = $urandom_range(entries - 2, 0); i > 0; i--) begin
       filler = next_vline(bank_stream(first_bank, 31));
       xlat_slow[filler] = 40;
       offer(bank_stream(first_bank, 31), filler);
@@ -1441,16 +1445,18 @@ module tapir_rob_tb;
 
   // Make every entry of the tail banks a chain tail with its B response
   // held, then give each tail a successor in one of the other banks. With
-  // timed set, each successor arrives as its tail's B response is given,
-  // offset by 0 or 1 cycle in turn, and otherwise the tails are freed in
-  // random order well after all successors arrived.
-  task automatic chain_sweep(input int tail_group, input bit upper_half, input bit timed);
+  // timed, each successor arrives two cycles after the one before and its
+  // tail's B response is given offset cycles after it (0 or 1, where a B
+  // response can meet the successor's allocation). Without
+  // it, the tails are freed in random order well after their successors.
+  task automatic chain_sweep(input int tail_group, input bit upper_half, input bit timed, input int offset);
     logic [41:0] tails[$];
     int unsigned tail_lines[$];
     logic [7:0] stream;
     int bank;
     int half;
     int held;
+    longint start;
     longint at;
     half = entries / 2;
     held = 0;
@@ -1481,16 +1487,15 @@ module tapir_rob_tb;
       b_hold_bank[4 * tail_group + b] = 1'b0;
     end
     if (timed) begin
+      start = cycle + 8;
       foreach (tails[i]) begin
-        at = cycle + 4;
-        link_hold_until = at;
-        if (!release_held_id(model.lines[tail_lines[i]].tag, at + longint'((i + int'(upper_half)) % 2))) begin
+        at = start + 2 * i;
+        if (!release_held_id(model.lines[tail_lines[i]].tag, at + longint'(offset))) begin
           fail($sformatf("no held B response for chain tail %s", model.lines[tail_lines[i]].name()));
         end
-        offer(bank_stream(4 * (1 - tail_group) + i % 4, $urandom_range(31, 0)), tails[i]);
-        wait_link_idle();
+        offer(bank_stream(4 * (1 - tail_group) + i % 4, $urandom_range(31, 0)), tails[i], 1'b0, 0, at);
       end
-      link_hold_until = 0;
+      wait_link_idle();
     end else begin
       foreach (tails[i]) begin
         offer(bank_stream(4 * (1 - tail_group) + $urandom_range(3, 0), $urandom_range(31, 0)), tails[i]);
@@ -1502,23 +1507,24 @@ module tapir_rob_tb;
     drain($sformatf("chain tails in banks %0d to %0d", 4 * tail_group, 4 * tail_group + 3));
   endtask
 
-  // Fill every entry with the AXI channels stalled, lines of each bank
-  // becoming ready in age order ten cycles apart, then let them commit.
-  task automatic age_sweep();
+  // Stall the AXI channels and fill the commit queue with lines of the other
+  // group of banks, so that no line of the group commits before all are ready.
+  task automatic stall_commits(input int group);
     logic [7:0] stream;
-    logic [41:0] vline;
-    avoid_hazards = 1'b1;
     aw_hold_low = 1'b1;
     w_hold_low = 1'b1;
-    for (int k = 0; k < entries; k++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        stream = bank_stream(bank, $urandom_range(31, 0));
-        vline = traffic_vline(stream);
-        xlat_slow[vline] = 20 + 10 * k;
-        offer(stream, vline);
-      end
+    for (int i = 0; i < 16; i++) begin
+      stream = bank_stream(4 * (1 - group) + i % 4, $urandom_range(31, 0));
+      offer(stream, traffic_vline(stream));
     end
-    avoid_hazards = 1'b0;
+    wait_link_idle();
+    while (model.outstanding_translations() != 0 && !finished) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic release_commits(input string what);
     wait_link_idle();
     while (model.outstanding_translations() != 0 && !finished) begin
       @(posedge clk);
@@ -1526,30 +1532,48 @@ module tapir_rob_tb;
     wait_cycles(10);
     aw_hold_low = 1'b0;
     w_hold_low = 1'b0;
-    drain("age order in every bank");
+    drain(what);
   endtask
 
-  // The same with age against the entry order: every bank is filled, then
-  // its entries are freed from the top down, each taken by a new line.
-  task automatic age_sweep_reverse();
+  // Fill every entry of a group of banks behind a stalled commit queue,
+  // lines of each bank becoming ready in age order 14 cycles apart.
+  task automatic age_sweep(input int group);
     logic [7:0] stream;
     logic [41:0] vline;
     avoid_hazards = 1'b1;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      b_hold_bank[bank] = 1'b1;
+    stall_commits(group);
+    for (int k = 0; k < entries; k++) begin
+      for (int bank = 4 * group; bank < 4 * group + 4; bank++) begin
+        stream = bank_stream(bank, $urandom_range(31, 0));
+        vline = traffic_vline(stream);
+        xlat_slow[vline] = 20 + 10 * k;
+        offer(stream, vline);
+      end
     end
-    void'(traffic(BANKS * entries, PATTERN_ROUND8));
-    while (b_held_list.size() < BANKS * entries && !finished) begin
+    avoid_hazards = 1'b0;
+    release_commits($sformatf("age order in banks %0d to %0d", 4 * group, 4 * group + 3));
+  endtask
+
+  // The same with age against the entry order: the banks are filled, then
+  // their entries are freed from the top down, each taken by a new line.
+  task automatic age_sweep_reverse(input int group);
+    logic [7:0] stream;
+    logic [41:0] vline;
+    avoid_hazards = 1'b1;
+    for (int bank = 4 * group; bank < 4 * group + 4; bank++) begin
+      b_hold_bank[bank] = 1'b1;
+      void'(traffic(entries, PATTERN_SINGLE, bank));
+    end
+    while (b_held_list.size() < 4 * entries && !finished) begin
       @(posedge clk);
     end
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int bank = 4 * group; bank < 4 * group + 4; bank++) begin
       b_hold_bank[bank] = 1'b0;
     end
-    aw_hold_low = 1'b1;
-    w_hold_low = 1'b1;
+    stall_commits(group);
     for (int entry = entries - 1; entry >= 0; entry--) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (!release_held_id({model.epoch, 3'(bank), 5'(entry)}, cycle + 1 + bank)) begin
+      for (int bank = 4 * group; bank < 4 * group + 4; bank++) begin
+        if (!release_held_id({model.epoch, 3'(bank), 5'(entry)}, cycle + 1 + bank % 4)) begin
           fail($sformatf("no held B response for entry %0d of bank %0d", entry, bank));
         end
         stream = bank_stream(bank, $urandom_range(31, 0));
@@ -1560,14 +1584,7 @@ module tapir_rob_tb;
       wait_cycles(12);
     end
     avoid_hazards = 1'b0;
-    wait_link_idle();
-    while (model.outstanding_translations() != 0 && !finished) begin
-      @(posedge clk);
-    end
-    wait_cycles(10);
-    aw_hold_low = 1'b0;
-    w_hold_low = 1'b0;
-    drain("age order against the entry order");
+    release_commits($sformatf("age order against the entry order in banks %0d to %0d", 4 * group, 4 * group + 3));
   endtask
 
   // Pairs of lines of one stream, the older translated late and the younger
@@ -1627,7 +1644,6 @@ module tapir_rob_tb;
     logic [41:0] base;
     logic [41:0] twin;
     logic [11:0] mask;
-    int count;
     set_short_latencies();
 
     // same lines from streams in every bank
@@ -1653,26 +1669,32 @@ module tapir_rob_tb;
     check_block_empty("different lines with one hash");
 
     // age and stream order at every entry
-    age_sweep();
-    age_sweep_reverse();
+    for (int group = 0; group < 2; group++) begin
+      age_sweep(group);
+      age_sweep_reverse(group);
+    end
     pair_sweep();
     check_block_empty("age and stream order at every entry");
 
     // every entry of every bank as a chain tail, first held, then freed as
     // its successor arrives
-    for (int sweep = 0; sweep < 8; sweep++) begin
-      chain_sweep(sweep % 2, (sweep / 2) % 2, sweep / 4);
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      chain_sweep(sweep % 2, sweep / 2, 1'b0, 0);
     end
-    check_block_empty("chain tails in every entry");
+    check_block_empty("chain tails held in every entry");
+    for (int offset = 0; offset <= 1; offset++) begin
+      for (int sweep = 0; sweep < 4; sweep++) begin
+        chain_sweep(sweep % 2, sweep / 2, 1'b1, offset);
+      end
+    end
+    check_block_empty("B responses meeting same-line allocations in every entry");
 
-    // a B response in the cycles around a new same-line allocation
-    count = 0;
-    for (int offset = -3; offset <= 6; offset++) begin
-      ordering_same_cycle(offset, 1'b0, count % BANKS);
-      ordering_same_cycle(offset, 1'b1, (count + 1) % BANKS);
-      count += 2;
+    // the same with the successor in the tail's own bank
+    for (int offset = -1; offset <= 2; offset++) begin
+      ordering_same_cycle(offset, 1'b1, offset + 1);
+      ordering_same_cycle(offset, 1'b1, offset + 5);
     end
-    check_block_empty($sformatf("%0d B responses against same-line allocations", count));
+    check_block_empty("B responses meeting same-line allocations in one bank");
 
     run_case_files();
   endtask
@@ -2453,7 +2475,7 @@ module tapir_rob_tb;
             case_b_cycles[int'(value)] = int'(extra);
           end
         end
-        "wait": begin
+        "wait", "stall": begin
           ok = words.size() == 2 && parse_number(words[1], 1'b0, step.first);
           steps.push_back(step);
         end
@@ -2461,7 +2483,12 @@ module tapir_rob_tb;
           ok = words.size() == 2 && parse_number(words[1], 1'b0, step.first) && step.first < longint'(BANKS);
           steps.push_back(step);
         end
-        "core_reset", "drain": begin
+        "core_reset": begin
+          ok = words.size() == 1 || (words.size() == 2 && words[1] == "nowait");
+          step.flag = (words.size() == 2);
+          steps.push_back(step);
+        end
+        "drain": begin
           ok = words.size() == 1;
           steps.push_back(step);
         end
@@ -2502,6 +2529,10 @@ module tapir_rob_tb;
           wait_link_idle();
           wait_cycles(int'(steps[i].first));
         end
+        "stall": begin
+          aw_stall_until = cycle + steps[i].first;
+          w_stall_until = cycle + steps[i].first;
+        end
         "release": begin
           command(int'(steps[i].first), 1'b0, got);
         end
@@ -2510,7 +2541,8 @@ module tapir_rob_tb;
         end
         "core_reset": begin
           pulse_core_reset(3, rise);
-          while (!link_ready && !finished) begin
+          wait_cycles(5);
+          while (!steps[i].flag && !link_ready && !finished) begin
             @(posedge clk);
             if (cycle - rise > 5000) begin
               fail("link_ready did not rise after the core reset");
