@@ -5,6 +5,8 @@ THREADS ?= 4
 
 BANK_WORK = build/tapir_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/tapir_bank/base
+BANK_REPORTS = $(BANK_WORK)/reports/asap7/tapir_bank/base
+BANK_STAMPS = $(BANK_WORK)/stamps
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -20,45 +22,82 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-# The flow tracks the RTL but not its own settings and scripts. Clear the
-# steps that a changed setting or script feeds.
-BANK_SETTINGS = flow/tapir_bank/config.mk $(wildcard constraints/tapir_bank_*)
-BANK_SCRIPTS = $(addprefix flow/tapir_bank/,floorplan.tcl pdn.tcl pins.tcl \
-	scan_chains.tcl resize.tcl detail_place.tcl parasitics.tcl) \
-	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+# Stages by content
+# Each stage leaves a stamp named by a hash of its inputs' content and of
+# the stage before, so a fresh checkout with new file dates redoes nothing,
+# and a changed script redoes its own stage and those after it. The flow's
+# own date checks are bypassed by its do- targets.
+bank_hash = $(shell (echo $(1); cat $(2)) | sha1sum | cut -c1-16)
+BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tapir_bank.json"))["files"]))')
+BANK_HASH_SYNTH := $(call bank_hash,synth,$(BANK_RTL) designs/tapir_bank.json flow/tapir_bank/config.mk \
+	flow/tapir_bank/cell_count.tcl $(wildcard constraints/tapir_bank_*) mk/bank.mk)
+BANK_HASH_PLACE := $(call bank_hash,$(BANK_HASH_SYNTH),$(addprefix flow/tapir_bank/,floorplan.tcl pdn.tcl \
+	pins.tcl scan_chains.tcl resize.tcl detail_place.tcl parasitics.tcl) \
+	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
+BANK_HASH_CTS := $(call bank_hash,$(BANK_HASH_PLACE),flow/tapir_bank/cts_pre.tcl flow/tapir_bank/cts_post.tcl \
+	flow/common/sram_clock.tcl)
+BANK_HASH_FINAL := $(call bank_hash,$(BANK_HASH_CTS),/dev/null)
+BANK_HASH_VIEWS := $(call bank_hash,$(BANK_HASH_FINAL),flow/tapir_bank/abstract.tcl)
 
-$(BANK_WORK)/settings.stamp: $(BANK_SETTINGS)
-	$(BANK_ORFS) clean_synth clean_floorplan clean_place
-	mkdir -p $(BANK_WORK)
-	touch $@
+BANK_SYNTH_STAMP = $(BANK_STAMPS)/synth.$(BANK_HASH_SYNTH)
+BANK_PLACE_STAMP = $(BANK_STAMPS)/place.$(BANK_HASH_PLACE)
+BANK_CTS_STAMP = $(BANK_STAMPS)/cts.$(BANK_HASH_CTS)
+BANK_FINAL_STAMP = $(BANK_STAMPS)/final.$(BANK_HASH_FINAL)
+BANK_VIEWS_STAMP = $(BANK_STAMPS)/views.$(BANK_HASH_VIEWS)
 
-$(BANK_WORK)/scripts.stamp: $(BANK_SCRIPTS) $(BANK_WORK)/settings.stamp
-	$(BANK_ORFS) clean_floorplan clean_place
-	touch $@
-
-.PHONY: bank-synth bank-place bank-abstract bank-ci bank-ci-odb check-floorplan bank-figure
+.PHONY: bank-synth bank-place bank-cts bank-final bank-views bank-abstract \
+	bank-ci bank-ci-odb check-floorplan bank-figure
 
 # Synthesis and the cell count
-bank-synth: $(BANK_WORK)/settings.stamp
-	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_SYNTH_DONT_USE)' synth
+bank-synth: $(BANK_SYNTH_STAMP)
+$(BANK_SYNTH_STAMP):
+	rm -f $(BANK_STAMPS)/*
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
+	mkdir -p $(BANK_STAMPS) && touch $@
 
 # Floorplan through detailed placement, a database after each step
-bank-place: bank-synth $(BANK_WORK)/scripts.stamp
-	$(BANK_ORFS) place
+bank-place: $(BANK_PLACE_STAMP)
+$(BANK_PLACE_STAMP): $(BANK_SYNTH_STAMP)
+	rm -f $(BANK_STAMPS)/place.* $(BANK_STAMPS)/cts.* $(BANK_STAMPS)/final.* $(BANK_STAMPS)/views.*
+	$(BANK_ORFS) do-floorplan do-place
+	touch $@
 
-# Views for the top's floorplan, each corner in a session of its own: with
-# both loaded, the fast view would get the slow clock-to-output. The top
-# reads them from the views folder.
-bank-abstract: bank-place
-	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+# Clock tree
+bank-cts: $(BANK_CTS_STAMP)
+$(BANK_CTS_STAMP): $(BANK_PLACE_STAMP)
+	rm -f $(BANK_STAMPS)/cts.* $(BANK_STAMPS)/final.* $(BANK_STAMPS)/views.*
+	$(BANK_ORFS) do-cts
+	touch $@
+
+# Routing, fill, the final report and the GDS
+bank-final: $(BANK_FINAL_STAMP)
+$(BANK_FINAL_STAMP): $(BANK_CTS_STAMP)
+	rm -f $(BANK_STAMPS)/final.* $(BANK_STAMPS)/views.*
+	$(BANK_ORFS) do-route
+	$(BANK_ORFS) do-finish
+	$(BANK_ORFS) do-gds
+	touch $@
+
+# Views for the top, each corner in a session of its own: with several
+# loaded, the fast view would get the slow clock-to-output. The top reads
+# them from the views folder.
+bank-views: $(BANK_VIEWS_STAMP)
+bank-abstract: bank-views
+$(BANK_VIEWS_STAMP): $(BANK_FINAL_STAMP)
+	rm -f $(BANK_STAMPS)/views.*
+	for corner in typ slow fast; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/abstract.tcl CORNERS=$$corner \
+	    BANK_ABSTRACT_ODB=6_final.odb RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
+	done
 	mkdir -p $(BANK_WORK)/views
-	cp $(BANK_RESULTS)/tapir_bank.lef $(BANK_RESULTS)/tapir_bank_fast.lib $(BANK_RESULTS)/tapir_bank_slow.lib $(BANK_WORK)/views/
+	cp $(BANK_RESULTS)/tapir_bank.lef $(BANK_RESULTS)/tapir_bank_typ.lib \
+	  $(BANK_RESULTS)/tapir_bank_slow.lib $(BANK_RESULTS)/tapir_bank_fast.lib $(BANK_WORK)/views/
+	touch $@
 
 # The CI flow, through global placement and its gate
-bank-ci: bank-synth $(BANK_WORK)/scripts.stamp
-	$(BANK_ORFS) 3_3_place_gp
+bank-ci: $(BANK_SYNTH_STAMP)
+	$(BANK_ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_checks
 
 bank-ci-odb:
@@ -69,7 +108,7 @@ bank-ci-odb:
 check-floorplan:
 	$(BANK_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan
 
-# Picture of the placed bank for the documents
-bank-figure: bank-place
+# Pictures of the placed and the routed bank for the documents
+bank-figure: $(BANK_FINAL_STAMP)
 	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/figure.tcl RUN_LOG_NAME_STEM=3_6_figure
-	cp $(BANK_WORK)/reports/asap7/tapir_bank/base/tapir_bank_place.png doc/figures/tapir_bank_place.png
+	cp $(BANK_REPORTS)/tapir_bank_place.png doc/figures/tapir_bank_place.png

@@ -103,9 +103,20 @@ module tapir_bank_age #(
     end
   end
 
+  // arm the checks at the first reset
+  // The simulators fill every variable at random before reset, so the
+  // flag starts cleared by its own initial block.
+  bit checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the commit handshake
   always @(posedge clk) begin
-    if (rst_n && commit_grant) begin
+    if (checks_armed && rst_n && commit_grant) begin
       assert (commit_req) else $error("commit grant without a commit request");
       assert (ready[pick_entry]) else $error("commit grant for entry %0d, which is not ready", pick_entry);
       assert (!grant_valid) else $error("commit grants in consecutive cycles");

@@ -183,9 +183,20 @@ module tapir_bank_wpath #(
   assign flip[2] = flip_enable && (flip_mode == 2'd3);
   assign write_data = clean_word ^ {{(WORD_BITS-3){1'b0}}, flip};
 
+  // arm the checks at the first reset
+  // The simulators fill every variable at random before reset, so the
+  // flag starts cleared by its own initial block.
+  bit checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the buffer protocol
   always @(posedge clk) begin
-    if (rst_n && wdata_valid) begin
+    if (checks_armed && rst_n && wdata_valid) begin
       assert (!word_valid_q[fill_q][wdata_word]) else $error("input buffer word overwritten");
       assert (wdata_word || !word_valid_q[fill_q][1]) else $error("word 0 while the slot holds word 1");
       assert (!wdata_word || wdata_entry == entry_q[fill_q]) else $error("word 1 for entry %0d follows word 0 of another entry", wdata_entry);

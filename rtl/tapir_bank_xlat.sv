@@ -431,9 +431,20 @@ module tapir_bank_xlat #(
     end
   end
 
+  // arm the checks at the first reset
+  // The simulators fill every variable at random before reset, so the
+  // flag starts cleared by its own initial block.
+  bit checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the request protocol
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!xrsp_valid || outstanding[xrsp_entry]) else $error("translation response for entry %0d without a request", xrsp_entry);
       assert (!(queue_push && remain_second)) else $error("allocation write queue overflow");
       assert (!(credits_q == 2'd2 && xreq_credit && consume == 2'd0)) else $error("more than two translation credits");

@@ -32,7 +32,7 @@ model = ["models/fakeregfile_32x46.sv"]
 name = "tapir_bank"
 lef = "build/tapir_bank/views/tapir_bank.lef"
 gds = "build/tapir_bank/results/asap7/tapir_bank/base/6_final.gds"
-lib = { slow = "build/tapir_bank/views/tapir_bank_slow.lib", fast = "build/tapir_bank/views/tapir_bank_fast.lib" }
+lib = { slow = "build/tapir_bank/views/tapir_bank_slow.lib", typical = "build/tapir_bank/views/tapir_bank_typ.lib", fast = "build/tapir_bank/views/tapir_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

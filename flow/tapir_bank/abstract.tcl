@@ -16,10 +16,18 @@ read_db $::env(RESULTS_DIR)/$source_odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # Read the constraints without drivers, which write_timing_model would count
-# into every arc
+# into every arc. A routed bank is timed on its tree and its extracted
+# wires, a placed one on estimates with an ideal clock.
 set ::tapir_timing_view 1
-read_sdc constraints/tapir_bank_func.sdc
-estimate_parasitics -placement
+if {[string match 6_* $source_odb]} {
+  set ::clock_tree_built 1
+  read_sdc constraints/tapir_bank_func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_sdc constraints/tapir_bank_func.sdc
+  estimate_parasitics -placement
+}
 
 # Write the Liberty and LEF views
 set_clock_latency -source 0 [all_clocks]

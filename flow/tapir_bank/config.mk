@@ -66,3 +66,23 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# The SRAM clock pins come off the tree builder's macro tree and go onto
+# the register tree. The port budgets count from the built tree, so the
+# constraints are read again before the repair, under a name of our own
+# because the flow has cleared SDC_FILE by then.
+export BANK_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/tapir_bank/cts_pre.tcl
+export POST_CTS_TCL = flow/tapir_bank/cts_post.tcl
+
+# Routing and antennas
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final
+# The SRAM views carry no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*

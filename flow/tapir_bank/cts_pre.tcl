@@ -1,0 +1,4 @@
+# Bank clock tree, before
+
+source flow/common/sram_clock.tcl
+sram_clock_detach
