@@ -58,8 +58,8 @@ proc sram_clock_leaves {net} {
         set has_register 1
         continue
       }
-      # Follow buffers and inverters of the tree
-      if {[string match clkbuf* [[$iterm getInst] getName]] || [string match clkload* [[$iterm getInst] getName]]} {
+      # Follow the tree's buffers and inverters, its delay buffers too
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         foreach out [[$iterm getInst] getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
