@@ -30,7 +30,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 bank_hash = $(shell (echo $(1); cat $(2)) | sha1sum | cut -c1-16)
 BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tapir_bank.json"))["files"]))')
 BANK_HASH_SYNTH := $(call bank_hash,synth,$(BANK_RTL) designs/tapir_bank.json flow/tapir_bank/config.mk \
-	flow/tapir_bank/cell_count.tcl $(wildcard constraints/tapir_bank_*) mk/bank.mk)
+	flow/tapir_bank/cell_count.tcl $(wildcard constraints/tapir_bank_*))
 BANK_HASH_PLACE := $(call bank_hash,$(BANK_HASH_SYNTH),$(addprefix flow/tapir_bank/,floorplan.tcl pdn.tcl \
 	pins.tcl scan_chains.tcl resize.tcl detail_place.tcl parasitics.tcl) \
 	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
@@ -110,5 +110,11 @@ check-floorplan:
 
 # Pictures of the placed and the routed bank for the documents
 bank-figure: $(BANK_FINAL_STAMP)
-	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/figure.tcl RUN_LOG_NAME_STEM=3_6_figure
-	cp $(BANK_REPORTS)/tapir_bank_place.png doc/figures/tapir_bank_place.png
+	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/figure.tcl FIGURE_STAGE=3_place RUN_LOG_NAME_STEM=7_figure_place
+	$(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/figure.tcl FIGURE_STAGE=6_final RUN_LOG_NAME_STEM=7_figure_route
+	cp $(BANK_REPORTS)/tapir_bank_3_place.png doc/figures/tapir_bank_place.png
+	cp $(BANK_REPORTS)/tapir_bank_6_final.png doc/figures/tapir_bank_route.png
+
+# Print the stage hashes
+bank-hashes:
+	@echo synth.$(BANK_HASH_SYNTH) place.$(BANK_HASH_PLACE) cts.$(BANK_HASH_CTS) final.$(BANK_HASH_FINAL) views.$(BANK_HASH_VIEWS)

@@ -1,11 +1,12 @@
-# Bank placement picture
+# Bank layout picture
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-set ::bank_figure $::env(REPORTS_DIR)/tapir_bank_place.png
+set figure_stage [expr {[info exists ::env(FIGURE_STAGE)] ? $::env(FIGURE_STAGE) : "6_final"}]
+load_design $figure_stage.odb [expr {$figure_stage eq "6_final" ? "6_final.sdc" : "3_place.sdc"}]
+set ::bank_figure $::env(REPORTS_DIR)/tapir_bank_$figure_stage.png
 puts "bank figure: writing $::bank_figure"
 
-# Show cells, macros, pins and the M5 straps, without the rails
+# Show cells, macros, pins and the upper layers, without the rails
 proc bank_figure_view {} {
   gui::fit
   gui::set_display_controls "*" visible false
