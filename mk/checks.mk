@@ -1,0 +1,65 @@
+# The project's own checks beside sign-off
+
+CHECKS_OUT := build/checks
+CHECK_THREADS := 2
+CHECK_BANK_NETLIST = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_inputs; print(check_inputs.netlist("tapir_bank") or "")')
+
+.PHONY: checks flat-timing scan-shift xcheck-netlist check-targets check-scripts-fail
+
+checks: flat-timing scan-shift xcheck-netlist check-targets
+
+# Flat timing of both levels, each mode at SS and FF
+flat-timing:
+	FLAT_OUT=$(CHECKS_OUT)/flat_timing FLAT_THREADS=$(CHECK_THREADS) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Scan shift through every chain of both levels, in Verilator
+scan-shift:
+	python3 scripts/scan_shift.py --threads $(CHECK_THREADS) --out $(CHECKS_OUT)/scan_shift
+
+# Four-state reset check of the bank netlist, alone and in the top's RTL, in Icarus
+xcheck-netlist:
+	python3 scripts/xcheck_netlist.py --top --out $(CHECKS_OUT)/xcheck_netlist
+
+# The clock arrival across levels comes from the last flat-timing run.
+check-targets:
+	python3 scripts/check_targets.py --flat-timing $(CHECKS_OUT)/flat_timing --out $(CHECKS_OUT)/check_targets
+
+# Run a check on a bad input, and pass only when it fails for the expected
+# reason: name, input, command, words of the reason.
+define expect_failure
+	@echo "check-scripts-fail: $(1) on $(2)"
+	@mkdir -p $(CHECKS_OUT)/bad
+	@set -o pipefail; if $(3) 2>&1 | tee $(CHECKS_OUT)/bad/$(1).log | sed -u 's/^/  /'; then \
+	  echo "check-scripts-fail: FAIL, $(1) passed $(2)"; exit 1; fi; \
+	verdict=$$(tail -n 1 $(CHECKS_OUT)/bad/$(1).log); \
+	case "$$verdict" in \
+	  "CHECK FAIL $(1): "*"$(4)"*) echo "check-scripts-fail: $(1) failed as it must";; \
+	  *) echo "check-scripts-fail: FAIL, $(1) did not fail with '$(4)': $$verdict"; exit 1;; \
+	esac
+
+endef
+
+FLAT_CASE := $(CHECKS_OUT)/bad/flat_case
+
+check-scripts-fail:
+	python3 tests/cases/checks/flat_timing/write_case.py $(FLAT_CASE)
+	$(call expect_failure,flat_timing,a clock of 20 ps on a small stand-in of both levels, \
+	  env FLAT_OUT=$(CHECKS_OUT)/bad/flat_timing FLAT_THREADS=$(CHECK_THREADS) FLAT_CORNERS=slow \
+	  FLAT_MODES=func=tests/cases/checks/flat_timing/tight.sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_CASE)/tapir_rob.v FLAT_BANK_NETLIST=$(FLAT_CASE)/tapir_bank.v \
+	  FLAT_TOP_SPEF_SLOW=$(FLAT_CASE)/tapir_rob.spef FLAT_BANK_SPEF_SLOW=$(FLAT_CASE)/tapir_bank.spef \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl,setup slack)
+	@test -n "$(CHECK_BANK_NETLIST)" || { echo "check-scripts-fail: FAIL, no final netlist of tapir_bank to plant faults in"; exit 1; }
+	python3 scripts/netlist_fault.py $(CHECK_BANK_NETLIST) $(CHECKS_OUT)/bad/scan_enable_tied.v --tie-scan-enable
+	$(call expect_failure,scan_shift,the bank netlist with one scan enable tied low, \
+	  python3 scripts/scan_shift.py --levels tapir_bank --bank $(CHECKS_OUT)/bad/scan_enable_tied.v \
+	  --threads $(CHECK_THREADS) --out $(CHECKS_OUT)/bad/scan_shift,delivers)
+	python3 scripts/netlist_fault.py $(CHECK_BANK_NETLIST) $(CHECKS_OUT)/bad/commit_req_held.v --hold-register commit_req
+	$(call expect_failure,xcheck_netlist,the bank netlist with the commit_req register unreset, \
+	  python3 scripts/xcheck_netlist.py --bank $(CHECKS_OUT)/bad/commit_req_held.v \
+	  --out $(CHECKS_OUT)/bad/xcheck_netlist,unknown control outputs)
+	$(call expect_failure,check_targets,a latency log with bank 5 over the bound, \
+	  python3 scripts/check_targets.py --only latency --bench-log tests/cases/checks/latency_over_bound.txt \
+	  --out $(CHECKS_OUT)/bad/check_targets,bank 5 takes 10 cycles)
+	@echo "check-scripts-fail: PASS, every check failed on its bad input"
