@@ -44,13 +44,15 @@ bench:
 
 synth: bank-synth top-synth
 
-bank: bank-place
+bank: bank-views
 
-top: top-groute
+top: top-final
 
+# Both levels to GDS, sign-off of each, and the project's own checks
 signoff: bank top
 	signoff run signoff/tapir_bank.toml
 	signoff run signoff/tapir_rob.toml
+	$(MAKE) checks
 
 ci:
 	bash .ci/run

@@ -37,16 +37,19 @@ BANK_HASH_PLACE := $(call bank_hash,$(BANK_HASH_SYNTH),$(addprefix flow/tapir_ba
 BANK_HASH_CTS := $(call bank_hash,$(BANK_HASH_PLACE),flow/tapir_bank/cts_pre.tcl flow/tapir_bank/cts_post.tcl \
 	flow/common/sram_clock.tcl)
 BANK_HASH_FINAL := $(call bank_hash,$(BANK_HASH_CTS),/dev/null)
+BANK_HASH_ECO := $(call bank_hash,$(BANK_HASH_FINAL),flow/tapir_bank/eco.tcl)
 BANK_HASH_VIEWS := $(call bank_hash,$(BANK_HASH_FINAL),flow/tapir_bank/abstract.tcl)
 
 BANK_SYNTH_STAMP = $(BANK_STAMPS)/synth.$(BANK_HASH_SYNTH)
 BANK_PLACE_STAMP = $(BANK_STAMPS)/place.$(BANK_HASH_PLACE)
 BANK_CTS_STAMP = $(BANK_STAMPS)/cts.$(BANK_HASH_CTS)
 BANK_FINAL_STAMP = $(BANK_STAMPS)/final.$(BANK_HASH_FINAL)
+BANK_ECO_STAMP = $(BANK_STAMPS)/eco.$(BANK_HASH_ECO)
 BANK_VIEWS_STAMP = $(BANK_STAMPS)/views.$(BANK_HASH_VIEWS)
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/tapir_bank/eco
 
-.PHONY: bank-synth bank-place bank-cts bank-final bank-views bank-abstract \
-	bank-ci bank-ci-odb check-floorplan bank-figure
+.PHONY: bank-synth bank-place bank-cts bank-final bank-eco bank-views bank-abstract \
+	bank-hashes bank-ci bank-ci-odb check-floorplan bank-figure
 
 # Synthesis and the cell count
 bank-synth: $(BANK_SYNTH_STAMP)
@@ -59,24 +62,41 @@ $(BANK_SYNTH_STAMP):
 # Floorplan through detailed placement, a database after each step
 bank-place: $(BANK_PLACE_STAMP)
 $(BANK_PLACE_STAMP): $(BANK_SYNTH_STAMP)
-	rm -f $(BANK_STAMPS)/place.* $(BANK_STAMPS)/cts.* $(BANK_STAMPS)/final.* $(BANK_STAMPS)/views.*
+	rm -f $(BANK_STAMPS)/place.* $(BANK_STAMPS)/cts.* $(BANK_STAMPS)/final.* $(BANK_STAMPS)/eco.* $(BANK_STAMPS)/views.*
 	$(BANK_ORFS) do-floorplan do-place
 	touch $@
 
 # Clock tree
 bank-cts: $(BANK_CTS_STAMP)
 $(BANK_CTS_STAMP): $(BANK_PLACE_STAMP)
-	rm -f $(BANK_STAMPS)/cts.* $(BANK_STAMPS)/final.* $(BANK_STAMPS)/views.*
+	rm -f $(BANK_STAMPS)/cts.* $(BANK_STAMPS)/final.* $(BANK_STAMPS)/eco.* $(BANK_STAMPS)/views.*
 	$(BANK_ORFS) do-cts
 	touch $@
 
 # Routing, fill, the final report and the GDS
 bank-final: $(BANK_FINAL_STAMP)
 $(BANK_FINAL_STAMP): $(BANK_CTS_STAMP)
-	rm -f $(BANK_STAMPS)/final.* $(BANK_STAMPS)/views.*
+	rm -f $(BANK_STAMPS)/final.* $(BANK_STAMPS)/eco.* $(BANK_STAMPS)/views.*
 	$(BANK_ORFS) do-route
 	$(BANK_ORFS) do-finish
 	$(BANK_ORFS) do-gds
+	touch $@
+
+# Timing ECO on the routed bank, into the flow variant eco: setup repair on
+# the extracted wires, the touched nets routed again, then the flow's final
+# report and GDS. Its detailed route does not converge yet, so the views and
+# sign-off still take the base layout.
+bank-eco: $(BANK_ECO_STAMP)
+$(BANK_ECO_STAMP): $(BANK_FINAL_STAMP)
+	rm -f $(BANK_STAMPS)/eco.*
+	mkdir -p $(BANK_ECO_RESULTS)
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_eco_start.odb
+	cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_eco_start.sdc
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_ECO_RESULTS)/6_eco_start.spef
+	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/tapir_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_ORFS) FLOW_VARIANT=eco do-6_report
+	$(BANK_ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
 # Views for the top, each corner in a session of its own: with several
@@ -117,4 +137,4 @@ bank-figure: $(BANK_FINAL_STAMP)
 
 # Print the stage hashes
 bank-hashes:
-	@echo synth.$(BANK_HASH_SYNTH) place.$(BANK_HASH_PLACE) cts.$(BANK_HASH_CTS) final.$(BANK_HASH_FINAL) views.$(BANK_HASH_VIEWS)
+	@echo synth.$(BANK_HASH_SYNTH) place.$(BANK_HASH_PLACE) cts.$(BANK_HASH_CTS) final.$(BANK_HASH_FINAL) eco.$(BANK_HASH_ECO) views.$(BANK_HASH_VIEWS)
