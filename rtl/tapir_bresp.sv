@@ -37,6 +37,9 @@ module tapir_bresp
   output logic b_error
 );
 
+  localparam int SIDES = 2;
+  localparam int SIDE_BANKS = BANKS / SIDES;
+
   logic b_fire;
   logic b_current;
   logic [BANK_BITS-1:0] b_bank;
@@ -71,12 +74,16 @@ module tapir_bresp
   end
 
   // copy the entry for each bank
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (bdone_load[bank]) begin
-        bdone_entry[bank] <= axi_bid[ENTRY_BITS-1:0];
-      end
+  // A bank reads it only with its bdone_valid, so it loads in every cycle,
+  // straight from the port. The copies share one D input, so each is kept.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bdone
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      entry_q <= axi_bid[ENTRY_BITS-1:0];
     end
+
+    assign bdone_entry[bank] = entry_q;
   end
 
   // hits for the new line
@@ -107,13 +114,29 @@ module tapir_bresp
     hit_entry_q <= broadcast_entry;
   end
 
-  // copy the result for the new line's bank
+  // copy the entry for the new line's bank
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (pred_load[bank]) begin
         pred_entry[bank] <= hit_entry_q;
-        pred_hit[bank] <= |chain_hit;
       end
+    end
+  end
+
+  // collect the hits, one copy for each side
+  // A bank reads pred_hit only with its pred_valid, so the copies load in
+  // every cycle and the bank outputs pass a single OR.
+  logic [SIDES-1:0] pred_hit_q;
+
+  for (genvar side = 0; side < SIDES; side++) begin : g_hit
+    (* keep *) always_ff @(posedge clk) begin
+      pred_hit_q[side] <= |chain_hit;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pred_hit[bank] = pred_hit_q[bank / SIDE_BANKS];
     end
   end
 
@@ -126,8 +149,6 @@ module tapir_bresp
 
   // route releases to the successor's bank
   logic [BANKS-1:0][BANKS-1:0] release_load;
-  logic [BANKS*BANKS-1:0] release_load_flat;
-  logic [BANKS*BANKS*ENTRY_BITS-1:0] release_entry_q;
 
   always_comb begin
     for (int target = 0; target < BANKS; target++) begin
@@ -143,18 +164,20 @@ module tapir_bresp
     end
   end
 
-  // Icarus takes no two variable indices into a packed array here.
-  assign release_load_flat = release_load;
-  assign release_entry = release_entry_q;
+  // copy the source entries for each side
+  // A bank reads a slot only with its release_valid bit, so the copies load
+  // in every cycle, straight from the bank outputs.
+  logic [SIDES-1:0][BANKS*ENTRY_BITS-1:0] release_entry_q;
 
-  // copy each source's entry for the target bank
-  always_ff @(posedge clk) begin
+  for (genvar side = 0; side < SIDES; side++) begin : g_release
+    (* keep *) always_ff @(posedge clk) begin
+      release_entry_q[side] <= chain_release_entry;
+    end
+  end
+
+  always_comb begin
     for (int target = 0; target < BANKS; target++) begin
-      for (int source = 0; source < BANKS; source++) begin
-        if (release_load_flat[target*BANKS + source]) begin
-          release_entry_q[(target*BANKS + source)*ENTRY_BITS +: ENTRY_BITS] <= chain_release_entry[source];
-        end
-      end
+      release_entry[target] = release_entry_q[target / SIDE_BANKS];
     end
   end
 

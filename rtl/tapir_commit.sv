@@ -93,14 +93,27 @@ module tapir_commit
     end
   endfunction
 
+  // banks after a one-hot bank
+  function automatic logic [BANKS-1:0] banks_after(input logic [BANKS-1:0] onehot);
+    banks_after[0] = 1'b0;
+    for (int bank = 1; bank < BANKS; bank++) begin
+      banks_after[bank] = banks_after[bank-1] || onehot[bank-1];
+    end
+  endfunction
+
   // commit arbiter
+  // The round robin keeps the banks after the last grant as a mask, so a
+  // bank's request meets one AND before the priority pick.
   logic [BANKS-1:0] grant_q;
-  logic [BANK_BITS-1:0] last_q;
+  logic [BANKS-1:0] after_q;
   logic [FILL_BITS-1:0] reserved_q;
+  logic returned_q;
   logic [BANKS-1:0] eligible;
   logic [BANKS-1:0] above;
   logic [BANKS-1:0] pick;
   logic [BANKS-1:0] grant;
+  logic room;
+  logic granting;
   logic stage_load;
 
   // The bank still shows its request in the grant cycle, so the bank
@@ -108,24 +121,30 @@ module tapir_commit
   // earlier grant has reserved.
   always_comb begin
     eligible = commit_req & ~grant_q;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      above[bank] = eligible[bank] && (BANK_BITS'(bank) > last_q);
-    end
-    pick = first_set(|above ? above : eligible);
-    grant = (reserved_q < FILL_BITS'(QUEUE_LINES)) ? pick : '0;
+    above = eligible & after_q;
+    pick = (|above) ? first_set(above) : first_set(eligible);
+    room = (reserved_q < FILL_BITS'(QUEUE_LINES));
+    grant = room ? pick : '0;
+    granting = room && (|eligible);
   end
 
+  // A reservation is returned a cycle after its line enters the output
+  // stage, because the stage load waits for the AXI ready inputs. A line
+  // then holds its reservation for seven cycles, so one grant a cycle still
+  // leaves a slot free and the queue never throttles an unstalled fabric.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       grant_q <= '0;
-      last_q <= '0;
+      after_q <= banks_after(BANKS'(1));
       reserved_q <= '0;
+      returned_q <= 1'b0;
     end else begin
       grant_q <= grant;
-      if (|grant) begin
-        last_q <= bank_index(grant);
+      if (granting) begin
+        after_q <= banks_after(grant);
       end
-      reserved_q <= reserved_q + FILL_BITS'(|grant) - FILL_BITS'(stage_load);
+      reserved_q <= reserved_q + FILL_BITS'(granting) - FILL_BITS'(returned_q);
+      returned_q <= stage_load;
     end
   end
 
@@ -217,52 +236,83 @@ module tapir_commit
   assign arriving_record = {hold_bank_q, hold_entry_q, hold_line_q, hold_attr_q,
                             word1_poison, hold_poison_q, word1_data, hold_data_q};
 
-  // ECC events
+  // count the ECC events
+  // The word flags are registered before they are added, so the bank
+  // outputs pass only the word multiplexer.
+  logic [1:0] corrected_q;
+  logic [1:0] poisoned_q;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      corrected_q <= '0;
+      poisoned_q <= '0;
       words_corrected <= '0;
       words_poisoned <= '0;
     end else begin
-      words_corrected <= {1'b0, word0_corrected} + {1'b0, word1_corrected};
-      words_poisoned <= {1'b0, word0_poison} + {1'b0, word1_poison};
+      corrected_q <= {word1_corrected, word0_corrected};
+      poisoned_q <= {word1_poison, word0_poison};
+      words_corrected <= {1'b0, corrected_q[0]} + {1'b0, corrected_q[1]};
+      words_poisoned <= {1'b0, poisoned_q[0]} + {1'b0, poisoned_q[1]};
+    end
+  end
+
+  // arm the checks at the first reset
+  // The simulators fill every variable at random before reset, so the
+  // flag starts cleared by its own initial block.
+  bit checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
     end
   end
 
   // check that every grant gets its words in G+4 and G+5
   always @(posedge clk) begin
-    if (core_rst_n && (|select0)) begin
+    if (checks_armed && core_rst_n && (|select0)) begin
       assert (((cw_valid & select0) == select0) && ((cw_word & select0) == '0))
         else $error("tapir_commit: no word 0 from bank %0d in G+4", bank_index(select0));
     end
-    if (core_rst_n && (|select1)) begin
+    if (checks_armed && core_rst_n && (|select1)) begin
       assert (((cw_valid & select1) == select1) && ((cw_word & select1) == select1))
         else $error("tapir_commit: no word 1 from bank %0d in G+5", bank_index(select1));
     end
   end
 
   // AW and W queue
+  // An arriving line goes straight to the output stage when the stage is
+  // free and nothing waits. Otherwise it lands in a register and reaches
+  // the queue's tail a cycle later, so the bank words load two registers
+  // rather than every slot. The landed line is always written at the tail,
+  // and the tail moves only if the stage does not take it, which keeps the
+  // AXI ready inputs off the queue's clock gates.
   logic [QUEUE_LINES-1:0][RECORD_BITS-1:0] queue_q;
   logic [QUEUE_BITS-1:0] head_q;
   logic [QUEUE_BITS-1:0] tail_q;
   logic [FILL_BITS-1:0] fill_q;
+  logic landed_q;
+  logic landing_clk;
+  logic [RECORD_BITS-1:0] landing_q;
   logic queue_empty;
+  logic waiting;
   logic stage_free;
+  logic landed_taken;
   logic enqueue;
   logic dequeue;
 
-  // An arriving line is always written at the tail, and the tail moves
-  // only if the line does not go straight to the output stage. This keeps
-  // the AXI ready inputs off the queue's clock gates.
   assign queue_empty = (fill_q == '0);
-  assign enqueue = arriving && !(queue_empty && stage_free);
+  assign waiting = !queue_empty || landed_q;
+  assign landed_taken = stage_free && queue_empty && landed_q;
+  assign enqueue = landed_q && !landed_taken;
   assign dequeue = core_rst_n && stage_free && !queue_empty;
-  assign stage_load = core_rst_n && stage_free && (arriving || !queue_empty);
+  assign stage_load = core_rst_n && stage_free && (arriving || waiting);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       head_q <= '0;
       tail_q <= '0;
       fill_q <= '0;
+      landed_q <= 1'b0;
     end else begin
       if (enqueue) begin
         tail_q <= tail_q + 1'b1;
@@ -271,7 +321,19 @@ module tapir_commit
         head_q <= head_q + 1'b1;
       end
       fill_q <= fill_q + FILL_BITS'(enqueue) - FILL_BITS'(dequeue);
+      landed_q <= arriving && !(stage_free && !waiting);
     end
+  end
+
+  tapir_clock_gate u_gate_landing (
+    .clk         (clk),
+    .enable      (arriving),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clk)
+  );
+
+  always_ff @(posedge landing_clk) begin
+    landing_q <= arriving_record;
   end
 
   for (genvar slot = 0; slot < QUEUE_LINES; slot++) begin : g_queue
@@ -280,13 +342,13 @@ module tapir_commit
 
     tapir_clock_gate u_gate (
       .clk         (clk),
-      .enable      (arriving && (tail_q == QUEUE_BITS'(slot))),
+      .enable      (landed_q && (tail_q == QUEUE_BITS'(slot))),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      record_q <= arriving_record;
+      record_q <= landing_q;
     end
 
     assign queue_q[slot] = record_q;
@@ -301,6 +363,7 @@ module tapir_commit
   logic w_pending_q;
   logic stage_clk;
   logic [RECORD_BITS-1:0] stage_q;
+  logic [RECORD_BITS-1:0] waiting_record;
   logic stage_epoch_q;
   logic epoch_q;
 
@@ -327,8 +390,13 @@ module tapir_commit
     .gated_clk   (stage_clk)
   );
 
+  // load the oldest line: the queue head, then the landed line
+  // The arriving line passes a single multiplexer, because it comes from
+  // the banks late in the cycle.
+  assign waiting_record = queue_empty ? landing_q : queue_q[head_q];
+
   always_ff @(posedge stage_clk) begin
-    stage_q <= queue_empty ? arriving_record : queue_q[head_q];
+    stage_q <= waiting ? waiting_record : arriving_record;
     stage_epoch_q <= epoch_q;
   end
 

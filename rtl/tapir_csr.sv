@@ -303,25 +303,55 @@ module tapir_csr
     end
   end
 
-  // fault record of the bank being read, on clk
+  // copy the fault record of the bank being read, on clk
+  // Each side of the die has its own copy, chosen from its four banks by a
+  // one-hot select, so the far banks' outputs pass one AND-OR before a
+  // register. The read takes the side by address.
+  localparam int SIDES = 2;
+  localparam int SIDE_BANKS = BANKS / SIDES;
+  localparam int RECORD_BITS = 1 + STREAM_BITS + ENTRY_BITS + CODE_BITS + VLINE_BITS;
+
   logic [9:0] read_address_q;
   logic [BANK_BITS-1:0] read_bank;
-  logic record_valid_q;
-  logic [STREAM_BITS-1:0] record_stream_q;
-  logic [ENTRY_BITS-1:0] record_entry_q;
-  logic [CODE_BITS-1:0] record_code_q;
-  logic [VLINE_BITS-1:0] record_line_q;
+  logic [SIDE_BANKS-1:0] read_select;
+  logic [BANKS-1:0][RECORD_BITS-1:0] fault_record;
+  logic [SIDES-1:0][RECORD_BITS-1:0] side_record;
+  logic [SIDES-1:0][RECORD_BITS-1:0] side_record_q;
+  logic record_valid;
+  logic [STREAM_BITS-1:0] record_stream;
+  logic [ENTRY_BITS-1:0] record_entry;
+  logic [CODE_BITS-1:0] record_code;
+  logic [VLINE_BITS-1:0] record_line;
 
   // FAULT_INFO of bank b is at word 0x10 + 4b
   assign read_bank = {!read_address_q[4], read_address_q[3:2]};
 
-  always_ff @(posedge clk) begin
-    record_valid_q <= fault_valid[read_bank];
-    record_stream_q <= fault_stream[read_bank];
-    record_entry_q <= fault_entry[read_bank];
-    record_code_q <= fault_code[read_bank];
-    record_line_q <= fault_line[read_bank];
+  always_comb begin
+    for (int bank = 0; bank < SIDE_BANKS; bank++) begin
+      read_select[bank] = (read_bank[BANK_BITS-2:0] == (BANK_BITS-1)'(bank));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fault_record[bank] = {fault_valid[bank], fault_stream[bank], fault_entry[bank],
+                            fault_code[bank], fault_line[bank]};
+    end
   end
+
+  always_comb begin
+    for (int side = 0; side < SIDES; side++) begin
+      side_record[side] = '0;
+      for (int bank = 0; bank < SIDE_BANKS; bank++) begin
+        side_record[side] = side_record[side]
+                            | ({RECORD_BITS{read_select[bank]}} & fault_record[side*SIDE_BANKS + bank]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_record_q <= side_record;
+  end
+
+  assign {record_valid, record_stream, record_entry, record_code, record_line}
+         = side_record_q[read_bank[BANK_BITS-1]];
 
   // AXI4-Lite read
   logic ar_ready_q;
@@ -337,9 +367,9 @@ module tapir_csr
     read_data = '0;
     if ((read_address_q[9:6] == 4'd0) && (read_address_q[5:4] != 2'd0) && (read_address_q[5:4] != 2'd3)) begin
       case (read_address_q[1:0])
-        2'd0: read_data = {record_valid_q, 7'b0, record_code_q, 3'b0, record_entry_q, record_stream_q};
-        2'd1: read_data = record_line_q[31:0];
-        2'd2: read_data = {22'b0, record_line_q[VLINE_BITS-1:32]};
+        2'd0: read_data = {record_valid, 7'b0, record_code, 3'b0, record_entry, record_stream};
+        2'd1: read_data = record_line[31:0];
+        2'd2: read_data = {22'b0, record_line[VLINE_BITS-1:32]};
         default: read_data = '0;
       endcase
     end else begin

@@ -47,17 +47,15 @@ module tapir_ingress
 
   localparam int HEADER_BITS = HDR_POISON + 1;
   localparam int WAITING = 4;
-  localparam int SLOT_BITS = 2;
+  localparam int LANES = 2 * WAITING;
+  localparam int COPIES = 8;
+  localparam int COPY_BITS = WORD_BITS / COPIES;
   localparam logic [1:0] CREDITS = 2'd2;
 
-  // number of the slot in a one-hot slot vector
-  function automatic logic [SLOT_BITS-1:0] slot_number(input logic [WAITING-1:0] onehot);
-    slot_number = '0;
-    for (int slot = 0; slot < WAITING; slot++) begin
-      if (onehot[slot]) begin
-        slot_number = slot_number | SLOT_BITS'(slot);
-      end
-    end
+  // one-hot bank of a stream
+  function automatic logic [BANKS-1:0] bank_onehot(input logic [STREAM_BITS-1:0] stream);
+    bank_onehot = '0;
+    bank_onehot[stream_bank(stream)] = 1'b1;
   endfunction
 
   // input skid pair
@@ -65,6 +63,8 @@ module tapir_ingress
   logic skid_valid_q;
   logic [LINE_BITS-1:0] head_data_q;
   logic [HEADER_BITS-1:0] head_header_q;
+  logic [BANK_BITS-1:0] head_bank_q;
+  logic [BANKS-1:0] head_onehot_q;
   logic [LINE_BITS-1:0] skid_data_q;
   logic [HEADER_BITS-1:0] skid_header_q;
 
@@ -73,11 +73,11 @@ module tapir_ingress
   logic [WAITING-1:0] slot_started_q;
   logic [WAITING-1:0][BANK_BITS-1:0] slot_bank_q;
   logic [WAITING-1:0][ENTRY_BITS-1:0] slot_entry_q;
+  logic [WAITING-1:0][LINE_BITS-1:0] slot_data_q;
   logic [WAITING-1:0][WAITING-1:0] older_q;
 
   // bank buses
   logic [BANKS-1:0][1:0] credit_q;
-  logic [BANKS-1:0][SLOT_BITS-1:0] send_slot_q;
   logic [BANKS-1:0] alloc_valid_q;
   logic chain_valid_q;
   logic [BANK_BITS-1:0] chain_bank_q;
@@ -86,25 +86,26 @@ module tapir_ingress
   logic accept;
   logic [VLINE_BITS-1:0] head_line;
   logic [STREAM_BITS-1:0] head_stream;
-  logic [BANK_BITS-1:0] head_bank;
-  logic [BANKS-1:0] free0_taken;
-  logic [BANKS-1:0] offer_valid;
+  logic [HEADER_BITS-1:0] next_header;
+  logic [BANKS-1:0] offer_ready;
   logic [BANKS-1:0][ENTRY_BITS-1:0] offer_entry;
-  logic [SLOT_BITS-1:0] free_slot;
+  logic [ENTRY_BITS-1:0] alloc_entry;
+  logic [WAITING-1:0] slot_free;
+  logic [WAITING-1:0] free_onehot;
   logic slot_available;
   logic allocate;
   logic [BANKS-1:0] alloc_load;
   logic head_take;
   logic head_load;
   logic skid_load;
-  logic [BANKS-1:0] word1_due;
   logic [BANKS-1:0] start;
   logic [BANKS-1:0][WAITING-1:0] start_select;
-  logic [BANKS-1:0][WAITING-1:0] done_select;
+  logic [BANKS-1:0][LANES-1:0] lane_next;
+  logic [BANKS-1:0][LANES-1:0] lane_control;
+  logic [BANKS-1:0][WAITING-1:0] word0_lanes;
+  logic [BANKS-1:0][WAITING-1:0] word1_lanes;
   logic [BANKS-1:0] bus_load;
   logic [WAITING-1:0][WORD_BITS-1:0] slot_word;
-  logic [BANKS-1:0][WORD_BITS-1:0] bus_data;
-  logic [BANKS-1:0][ENTRY_BITS-1:0] start_entry;
   logic [WAITING-1:0] slot_start;
   logic [WAITING-1:0] slot_done;
   logic [WAITING-1:0] slot_fill;
@@ -116,40 +117,90 @@ module tapir_ingress
 
   assign head_line = head_header_q[HDR_LINE_LSB +: VLINE_BITS];
   assign head_stream = head_header_q[HDR_STREAM_LSB +: STREAM_BITS];
-  assign head_bank = stream_bank(head_stream);
 
-  // offer of each bank
-  // The bank shows an allocation only from the cycle after alloc_valid, so
-  // free0 may still name the entry being allocated now. Take free1 then.
+  // register each bank's offers on arrival
+  // An offer is used a cycle after the bank makes it, and the bank shows an
+  // allocation only from the cycle after alloc_valid, so an offer can still
+  // name an entry allocated in either of the last two cycles. The mask is
+  // applied before the register, so the allocation starts from registers.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer
+    logic [ENTRY_BITS-1:0] offer0_entry_q;
+    logic [ENTRY_BITS-1:0] offer1_entry_q;
+    logic [ENTRY_BITS-1:0] chosen_q;
+    logic allocated_q;
+    logic usable0_q;
+    logic ready_q;
+    logic [ENTRY_BITS-1:0] chosen;
+    logic recent0;
+    logic recent1;
+    logic prior0;
+    logic prior1;
+    logic usable0;
+    logic usable1;
+
+    assign chosen = usable0_q ? offer0_entry_q : offer1_entry_q;
+
+    // mask the entries of this allocation and the one before
+    assign recent0 = (free0_entry[bank] == chosen);
+    assign recent1 = (free1_entry[bank] == chosen);
+    assign prior0 = (free0_entry[bank] == chosen_q);
+    assign prior1 = (free1_entry[bank] == chosen_q);
+    assign usable0 = free0_valid[bank] && !(alloc_load[bank] && recent0) && !(allocated_q && prior0);
+    assign usable1 = free1_valid[bank] && !(alloc_load[bank] && recent1) && !(allocated_q && prior1);
+
+    // hold back a bank allocated in each of the last two cycles
+    // The bank withholds its offers while allocations wait for its register
+    // file, but the top acts on an offer two cycles after it is made, so
+    // this keeps the allocations that meet a busy queue to two. The flag
+    // shares its D input with the bank-facing alloc_valid, so it is kept.
+    (* keep *) always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        allocated_q <= 1'b0;
+        usable0_q <= 1'b0;
+        ready_q <= 1'b0;
+      end else begin
+        allocated_q <= alloc_load[bank];
+        usable0_q <= usable0;
+        ready_q <= (usable0 || usable1) && !(alloc_load[bank] && allocated_q);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      offer0_entry_q <= free0_entry[bank];
+      offer1_entry_q <= free1_entry[bank];
+      chosen_q <= chosen;
+    end
+
+    assign offer_ready[bank] = ready_q;
+    assign offer_entry[bank] = chosen;
+  end
+
+  // entry for the head line's bank
   always_comb begin
+    alloc_entry = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      free0_taken[bank] = alloc_valid_q[bank] && (chain_entry_q == free0_entry[bank]);
-      offer_valid[bank] = free0_taken[bank] ? free1_valid[bank] : free0_valid[bank];
-      offer_entry[bank] = free0_taken[bank] ? free1_entry[bank] : free0_entry[bank];
+      alloc_entry = alloc_entry | ({ENTRY_BITS{head_onehot_q[bank]}} & offer_entry[bank]);
     end
   end
 
-  // lowest free waiting line
+  // Lowest free waiting line. A line whose word 1 leaves now frees its
+  // slot for a line filled at the same edge.
+  assign slot_free = ~slot_valid_q | slot_done;
+
   always_comb begin
-    free_slot = '0;
-    slot_available = 1'b0;
+    free_onehot = '0;
     for (int slot = WAITING - 1; slot >= 0; slot--) begin
-      if (!slot_valid_q[slot]) begin
-        free_slot = SLOT_BITS'(slot);
-        slot_available = 1'b1;
+      if (slot_free[slot]) begin
+        free_onehot = WAITING'(1) << slot;
       end
     end
   end
 
-  // allocate the head line
-  assign allocate = head_valid_q && ingress_open && offer_valid[head_bank] && slot_available;
+  assign slot_available = |slot_free;
 
-  // decode the allocating bank
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      alloc_load[bank] = allocate && (head_bank == BANK_BITS'(bank));
-    end
-  end
+  // allocate the head line
+  assign allocate = head_valid_q && ingress_open && slot_available && (|(head_onehot_q & offer_ready));
+  assign alloc_load = allocate ? head_onehot_q : '0;
 
   // skid pair control
   assign head_take = !head_valid_q || allocate;
@@ -191,9 +242,14 @@ module tapir_ingress
     .gated_clk   (skid_clk)
   );
 
+  // load the head with its bank in binary and one-hot
+  assign next_header = skid_valid_q ? skid_header_q : link_header;
+
   always_ff @(posedge head_clk) begin
     head_data_q <= skid_valid_q ? skid_data_q : link_data;
-    head_header_q <= skid_valid_q ? skid_header_q : link_header;
+    head_header_q <= next_header;
+    head_bank_q <= stream_bank(next_header[HDR_STREAM_LSB +: STREAM_BITS]);
+    head_onehot_q <= bank_onehot(next_header[HDR_STREAM_LSB +: STREAM_BITS]);
   end
 
   always_ff @(posedge skid_clk) begin
@@ -202,7 +258,9 @@ module tapir_ingress
   end
 
   // allocation and broadcast registers
-  always_ff @(posedge clk) begin
+  // The bank-facing valid shares its D input with the offers' allocation
+  // flags, so it is kept.
+  (* keep *) always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       alloc_valid_q <= '0;
     end else begin
@@ -221,8 +279,8 @@ module tapir_ingress
   end
 
   always_ff @(posedge clk) begin
-    chain_bank_q <= head_bank;
-    chain_entry_q <= offer_entry[head_bank];
+    chain_bank_q <= head_bank_q;
+    chain_entry_q <= alloc_entry;
   end
 
   assign alloc_valid = alloc_valid_q;
@@ -274,8 +332,8 @@ module tapir_ingress
 
     always_ff @(posedge chain_clk) begin
       hash_q <= line_hash(head_line);
-      bank_q <= head_bank;
-      entry_q <= offer_entry[head_bank];
+      bank_q <= head_bank_q;
+      entry_q <= alloc_entry;
     end
 
     assign chain_valid[bank] = valid_q;
@@ -287,15 +345,14 @@ module tapir_ingress
     assign chain_entry[bank] = entry_q;
   end
 
-  // bus schedule of each bank
+  // decide each bank's bus schedule a cycle ahead
   // A bus that carries word 0 now carries word 1 of the same line next.
-  // Otherwise it starts the oldest waiting line of its bank on a credit.
+  // Otherwise it starts the oldest waiting line of its bank, on a credit.
+  // A line can be chosen from the cycle after it is filled.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_schedule
     logic [WAITING-1:0] candidate;
     logic [WAITING-1:0] oldest;
-    logic [WAITING-1:0] select;
-    logic [ENTRY_BITS-1:0] entry;
-    logic [WORD_BITS-1:0] data;
+    logic sending_word0;
 
     for (genvar slot = 0; slot < WAITING; slot++) begin : g_slot
       assign candidate[slot] = slot_valid_q[slot] && !slot_started_q[slot]
@@ -303,27 +360,30 @@ module tapir_ingress
       assign oldest[slot] = candidate[slot] && !(|(candidate & older_q[slot]));
     end
 
-    assign word1_due[bank] = wdata_valid[bank] && !wdata_word[bank];
-    assign start[bank] = !word1_due[bank] && (credit_q[bank] != 2'd0) && (|oldest);
+    // Spend a credit in the cycle it returns, to keep the loop through
+    // the bank's buffer as short as before the schedule moved ahead.
+    assign sending_word0 = |lane_control[bank][WAITING-1:0];
+    assign start[bank] = !sending_word0 && ((credit_q[bank] != 2'd0) || wbuf_credit[bank]) && (|oldest);
     assign start_select[bank] = start[bank] ? oldest : '0;
-    assign done_select[bank] = word1_due[bank] ? WAITING'(1) << send_slot_q[bank] : '0;
-    assign select = start_select[bank] | done_select[bank];
-    assign bus_load[bank] = word1_due[bank] || start[bank];
+    assign lane_next[bank] = {lane_control[bank][WAITING-1:0], start_select[bank]};
+  end
 
-    // word multiplexer
-    always_comb begin
-      entry = '0;
-      data = '0;
-      for (int slot = 0; slot < WAITING; slot++) begin
-        if (oldest[slot]) begin
-          entry = slot_entry_q[slot];
-        end
-        data = data | ({WORD_BITS{select[slot]}} & slot_word[slot]);
+  // choose the current word of each waiting line
+  // Word 1 follows word 0 by a cycle, so a register of the word-0 starts
+  // chooses the word. It is copied for each 32-bit slice, like the line
+  // selects, to keep every select net at 32 loads.
+  for (genvar slot = 0; slot < WAITING; slot++) begin : g_word
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_slice
+      logic second_q;
+
+      (* keep *) always_ff @(posedge clk) begin
+        second_q <= slot_start[slot];
       end
-    end
 
-    assign start_entry[bank] = entry;
-    assign bus_data[bank] = data;
+      assign slot_word[slot][copy*COPY_BITS +: COPY_BITS] =
+        second_q ? slot_data_q[slot][WORD_BITS + copy*COPY_BITS +: COPY_BITS]
+                 : slot_data_q[slot][copy*COPY_BITS +: COPY_BITS];
+    end
   end
 
   // slots that start or finish a line
@@ -331,17 +391,13 @@ module tapir_ingress
     slot_start = '0;
     slot_done = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      slot_start = slot_start | start_select[bank];
-      slot_done = slot_done | done_select[bank];
+      slot_start = slot_start | word0_lanes[bank];
+      slot_done = slot_done | word1_lanes[bank];
     end
   end
 
   // waiting line state
-  always_comb begin
-    for (int slot = 0; slot < WAITING; slot++) begin
-      slot_fill[slot] = allocate && (free_slot == SLOT_BITS'(slot));
-    end
-  end
+  assign slot_fill = allocate ? free_onehot : '0;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -364,11 +420,11 @@ module tapir_ingress
 
   // age order of the waiting lines
   // Each slot keeps the set of slots older than its line. A new line is
-  // younger than every line waiting now, and older than none.
+  // younger than every line that stays, and older than none.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < WAITING; slot++) begin
       if (slot_fill[slot]) begin
-        older_q[slot] <= slot_valid_q;
+        older_q[slot] <= slot_valid_q & ~slot_done;
       end else begin
         older_q[slot] <= older_q[slot] & ~slot_fill;
       end
@@ -390,47 +446,81 @@ module tapir_ingress
 
     always_ff @(posedge slot_clk) begin
       data_q <= head_data_q;
-      bank_q <= head_bank;
-      entry_q <= offer_entry[head_bank];
+      bank_q <= head_bank_q;
+      entry_q <= alloc_entry;
     end
 
+    assign slot_data_q[slot] = data_q;
     assign slot_bank_q[slot] = bank_q;
     assign slot_entry_q[slot] = entry_q;
-
-    // current word of the line
-    assign slot_word[slot] = slot_started_q[slot] ? data_q[LINE_BITS-1:WORD_BITS]
-                                                  : data_q[WORD_BITS-1:0];
   end
 
-  // bus control and credits
+  // count the bus credits
+  // A credit is taken when a start is decided, a cycle before the word
+  // leaves on the bus.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      wdata_valid <= '0;
-      wdata_word <= '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         credit_q[bank] <= CREDITS;
       end
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        wdata_valid[bank] <= bus_load[bank];
-        wdata_word[bank] <= word1_due[bank];
         credit_q[bank] <= credit_q[bank] + {1'b0, wbuf_credit[bank]} - {1'b0, start[bank]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (start[bank]) begin
-        wdata_entry[bank] <= start_entry[bank];
-        send_slot_q[bank] <= slot_number(start_select[bank]);
-      end
-    end
-  end
-
+  // bus of each bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bus
     logic bus_clk;
     logic [WORD_BITS-1:0] data_q;
+    logic [LANES-1:0] control_q;
+    logic [WORD_BITS-1:0] word;
+    logic [ENTRY_BITS-1:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        control_q <= '0;
+      end else begin
+        control_q <= lane_next[bank];
+      end
+    end
+
+    // copy the line select for each 32-bit slice
+    // The copies share one D input, so each is kept, or synthesis would
+    // merge them back into one register.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
+      logic [WAITING-1:0] select_q;
+      logic [WAITING-1:0][COPY_BITS-1:0] picked;
+      logic [COPY_BITS-1:0] slice;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          select_q <= '0;
+        end else begin
+          select_q <= lane_next[bank][WAITING-1:0] | lane_next[bank][LANES-1:WAITING];
+        end
+      end
+
+      // select the line for this slice
+      for (genvar slot = 0; slot < WAITING; slot++) begin : g_slot
+        assign picked[slot] = {COPY_BITS{select_q[slot]}} & slot_word[slot][copy*COPY_BITS +: COPY_BITS];
+      end
+
+      always_comb begin
+        slice = '0;
+        for (int slot = 0; slot < WAITING; slot++) begin
+          slice = slice | picked[slot];
+        end
+      end
+
+      assign word[copy*COPY_BITS +: COPY_BITS] = slice;
+    end
+
+    assign lane_control[bank] = control_q;
+    assign word0_lanes[bank] = control_q[WAITING-1:0];
+    assign word1_lanes[bank] = control_q[LANES-1:WAITING];
+    assign bus_load[bank] = |control_q;
 
     tapir_clock_gate u_gate (
       .clk         (clk),
@@ -440,10 +530,37 @@ module tapir_ingress
     );
 
     always_ff @(posedge bus_clk) begin
-      data_q <= bus_data[bank];
+      data_q <= word;
+    end
+
+    // entry of the line that starts
+    always_comb begin
+      entry = '0;
+      for (int slot = 0; slot < WAITING; slot++) begin
+        entry = entry | ({ENTRY_BITS{control_q[slot]}} & slot_entry_q[slot]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|control_q[WAITING-1:0]) begin
+        wdata_entry[bank] <= entry;
+      end
     end
 
     assign wdata[bank] = data_q;
+  end
+
+  // bus valid and word
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      wdata_valid <= '0;
+      wdata_word <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        wdata_valid[bank] <= bus_load[bank];
+        wdata_word[bank] <= |word1_lanes[bank];
+      end
+    end
   end
 
 endmodule

@@ -92,6 +92,19 @@ module tapir_rob
     .rst_out_n (config_rst_n)
   );
 
+  // copy the core reset for each side's banks
+  // No register drives bank pins on both sides. The banks therefore enter
+  // and leave the reset one cycle after the top, while the top's
+  // bank-facing registers hold their reset values. The copies share one D
+  // input, so each is kept.
+  logic [1:0] bank_rst_n;
+
+  for (genvar side = 0; side < 2; side++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge clk) begin
+      bank_rst_n[side] <= core_rst_n;
+    end
+  end
+
   // scan chains through the banks
   // Chain k passes two chains of bank k/2. Chain 16 holds the clk_csr
   // flops, which the flow stitches in, so it is a feed-through here.
@@ -363,7 +376,7 @@ module tapir_rob
   // banks
   tapir_bank u_bank0 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[0]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[1], scan_in[1], scan_link[0], scan_in[0]}),
     .scan_out            ({scan_out[1], scan_link[1], scan_out[0], scan_link[0]}),
@@ -435,7 +448,7 @@ module tapir_rob
 
   tapir_bank u_bank1 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[0]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[3], scan_in[3], scan_link[2], scan_in[2]}),
     .scan_out            ({scan_out[3], scan_link[3], scan_out[2], scan_link[2]}),
@@ -507,7 +520,7 @@ module tapir_rob
 
   tapir_bank u_bank2 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[0]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[5], scan_in[5], scan_link[4], scan_in[4]}),
     .scan_out            ({scan_out[5], scan_link[5], scan_out[4], scan_link[4]}),
@@ -579,7 +592,7 @@ module tapir_rob
 
   tapir_bank u_bank3 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[0]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[7], scan_in[7], scan_link[6], scan_in[6]}),
     .scan_out            ({scan_out[7], scan_link[7], scan_out[6], scan_link[6]}),
@@ -651,7 +664,7 @@ module tapir_rob
 
   tapir_bank u_bank4 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[1]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[9], scan_in[9], scan_link[8], scan_in[8]}),
     .scan_out            ({scan_out[9], scan_link[9], scan_out[8], scan_link[8]}),
@@ -723,7 +736,7 @@ module tapir_rob
 
   tapir_bank u_bank5 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[1]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[11], scan_in[11], scan_link[10], scan_in[10]}),
     .scan_out            ({scan_out[11], scan_link[11], scan_out[10], scan_link[10]}),
@@ -795,7 +808,7 @@ module tapir_rob
 
   tapir_bank u_bank6 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[1]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[13], scan_in[13], scan_link[12], scan_in[12]}),
     .scan_out            ({scan_out[13], scan_link[13], scan_out[12], scan_link[12]}),
@@ -867,7 +880,7 @@ module tapir_rob
 
   tapir_bank u_bank7 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (bank_rst_n[1]),
     .scan_en             (scan_en),
     .scan_in             ({scan_link[15], scan_in[15], scan_link[14], scan_in[14]}),
     .scan_out            ({scan_out[15], scan_link[15], scan_out[14], scan_link[14]}),

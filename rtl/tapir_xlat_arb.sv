@@ -50,10 +50,20 @@ module tapir_xlat_arb
   // oldest request of each bank
   logic [BANKS-1:0][RECORD_BITS-1:0] head_record;
 
+  // banks after a one-hot bank
+  function automatic logic [BANKS-1:0] banks_after(input logic [BANKS-1:0] onehot);
+    banks_after[0] = 1'b0;
+    for (int bank = 1; bank < BANKS; bank++) begin
+      banks_after[bank] = banks_after[bank-1] || onehot[bank-1];
+    end
+  endfunction
+
   // output register
   logic request_valid_q;
   logic [REQUEST_BITS-1:0] request_q;
-  logic [BANK_BITS-1:0] last_q;
+  logic [BANKS-1:0] after_q;
+  logic [BANKS-1:0] after_if_taken;
+  logic [BANKS-1:0] after_if_held;
 
   logic [BANKS-1:0] waiting;
   logic [BANKS-1:0] above;
@@ -66,38 +76,36 @@ module tapir_xlat_arb
 
   // round robin from the bank after the last winner
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      above[bank] = waiting[bank] && (BANK_BITS'(bank) > last_q);
-    end
-    winner = first_set(|above ? above : waiting);
+    above = waiting & after_q;
+    winner = (|above) ? first_set(above) : first_set(waiting);
     winner_bank = '0;
     winner_record = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (winner[bank]) begin
-        winner_bank = BANK_BITS'(bank);
-        winner_record = head_record[bank];
-      end
+      winner_bank = winner_bank | ({BANK_BITS{winner[bank]}} & BANK_BITS'(bank));
+      winner_record = winner_record | ({RECORD_BITS{winner[bank]}} & head_record[bank]);
     end
   end
 
   // The output register reloads in the cycle that its request is taken, so
-  // a request can leave in every cycle while xlat_req_ready is high.
+  // a request can leave in every cycle while xlat_req_ready is high. The
+  // fill and the next round-robin mask are formed for both values of
+  // xlat_req_ready, which arrives late from the port and only picks one.
   assign request_load = !request_valid_q || xlat_req_ready;
-  assign request_fill = request_load && (|waiting);
+  assign request_fill = xlat_req_ready ? (|waiting) : (!request_valid_q && (|waiting));
   assign pop = request_load ? winner : '0;
+  assign after_if_taken = (|waiting) ? banks_after(winner) : after_q;
+  assign after_if_held = (!request_valid_q && (|waiting)) ? banks_after(winner) : after_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       request_valid_q <= 1'b0;
-      last_q <= '0;
+      after_q <= banks_after(BANKS'(1));
       xreq_credit <= '0;
     end else begin
       if (request_load) begin
         request_valid_q <= |waiting;
       end
-      if (request_fill) begin
-        last_q <= winner_bank;
-      end
+      after_q <= xlat_req_ready ? after_if_taken : after_if_held;
       xreq_credit <= pop;
     end
   end
@@ -170,7 +178,9 @@ module tapir_xlat_arb
       assign record[slot] = record_q;
     end
 
-    assign waiting[bank] = valid_q[read_slot_q];
+    // The slots fill and drain in turn, so the read slot holds a request
+    // whenever either slot does.
+    assign waiting[bank] = |valid_q;
     assign head_record[bank] = record[read_slot_q];
   end
 
@@ -201,8 +211,20 @@ module tapir_xlat_arb
     end
   end
 
-  // copy the response fields for each bank
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_response
+  // copy the response fields for each side of the die
+  // A bank reads them only with its xrsp_valid, so the copies load on every
+  // response and only the valid bits wait for the bank decode. The copies
+  // share one D input, so each is kept.
+  localparam int SIDES = 2;
+  localparam int SIDE_BANKS = BANKS / SIDES;
+
+  logic [SIDES-1:0][ENTRY_BITS-1:0] response_entry;
+  logic [SIDES-1:0] response_fault;
+  logic [SIDES-1:0][PLINE_BITS-1:0] response_line;
+  logic [SIDES-1:0][ATTR_BITS-1:0] response_attr;
+  logic [SIDES-1:0][CODE_BITS-1:0] response_code;
+
+  for (genvar side = 0; side < SIDES; side++) begin : g_response
     logic response_clk;
     logic [ENTRY_BITS-1:0] entry_q;
     logic fault_q;
@@ -212,12 +234,12 @@ module tapir_xlat_arb
 
     tapir_clock_gate u_gate (
       .clk         (clk),
-      .enable      (response_load[bank]),
+      .enable      (xlat_rsp_valid),
       .test_enable (scan_en),
       .gated_clk   (response_clk)
     );
 
-    always_ff @(posedge response_clk) begin
+    (* keep *) always_ff @(posedge response_clk) begin
       entry_q <= xlat_rsp[XRSP_TAG_LSB +: ENTRY_BITS];
       fault_q <= xlat_rsp[XRSP_FAULT];
       line_q <= xlat_rsp[XRSP_LINE_LSB +: PLINE_BITS];
@@ -225,11 +247,21 @@ module tapir_xlat_arb
       code_q <= xlat_rsp[XRSP_CODE_LSB +: CODE_BITS];
     end
 
-    assign xrsp_entry[bank] = entry_q;
-    assign xrsp_fault[bank] = fault_q;
-    assign xrsp_line[bank] = line_q;
-    assign xrsp_attr[bank] = attr_q;
-    assign xrsp_code[bank] = code_q;
+    assign response_entry[side] = entry_q;
+    assign response_fault[side] = fault_q;
+    assign response_line[side] = line_q;
+    assign response_attr[side] = attr_q;
+    assign response_code[side] = code_q;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      xrsp_entry[bank] = response_entry[bank / SIDE_BANKS];
+      xrsp_fault[bank] = response_fault[bank / SIDE_BANKS];
+      xrsp_line[bank] = response_line[bank / SIDE_BANKS];
+      xrsp_attr[bank] = response_attr[bank / SIDE_BANKS];
+      xrsp_code[bank] = response_code[bank / SIDE_BANKS];
+    end
   end
 
 endmodule
