@@ -303,6 +303,11 @@ module tapir_rob_tb;
   longint xlat_count = 0;
   longint xlat_responses = 0;
 
+  // responses of a held bank wait here, then leave back to back
+  bit xlat_hold_bank[BANKS] = '{default: 1'b0};
+  logic [63:0] xlat_held[BANKS][$];
+  logic [63:0] xlat_burst[$];
+
   // case overrides, by request number within the case
   bit case_active = 1'b0;
   longint case_xlat_base = 0;
@@ -386,16 +391,20 @@ module tapir_rob_tb;
         code = case_xlat_fault[k];
       end
     end
-    due = free_slot(1'b0, cycle, cycle + longint'(latency), last);
-    xlat_used[due] = 1'b1;
     attr = line_attr(vline);
     if (fault) begin
       rsp = {code, 6'($urandom), 40'({$urandom, $urandom}), 1'b1, req[58:50]};
     end else begin
       rsp = {code, attr, phys_line(vline), 1'b0, req[58:50]};
     end
-    xlat_schedule[due] = rsp;
     xlat_count++;
+    if (xlat_hold_bank[req[57:55]]) begin
+      xlat_held[req[57:55]].push_back(rsp);
+      return;
+    end
+    due = free_slot(1'b0, cycle, cycle + longint'(latency), last);
+    xlat_used[due] = 1'b1;
+    xlat_schedule[due] = rsp;
   endtask
 
   task automatic xlat_response_edge();
@@ -405,12 +414,16 @@ module tapir_rob_tb;
     end
   endtask
 
+  // A scheduled response goes first, and a burst fills every other cycle.
   task automatic xlat_drive();
     if (xlat_schedule.exists(cycle + 1)) begin
       drive_xlat_rsp_valid = 1'b1;
       drive_xlat_rsp = xlat_schedule[cycle + 1];
       xlat_schedule.delete(cycle + 1);
       xlat_used.delete(cycle + 1);
+    end else if (xlat_burst.size() != 0) begin
+      drive_xlat_rsp_valid = 1'b1;
+      drive_xlat_rsp = xlat_burst.pop_front();
     end else begin
       drive_xlat_rsp_valid = 1'b0;
       drive_xlat_rsp = {$urandom, $urandom};
@@ -448,6 +461,13 @@ module tapir_rob_tb;
   longint b_count = 0;
   longint presented_count = 0;
   longint present_cycles[$];
+
+  // commit fairness: presentations of other banks since each bank's last
+  bit fair_check = 1'b0;
+  int fair_skip = 0;
+  int unsigned fair_first = 0;
+  int unsigned fair_last = 0;
+  int fair_passed[BANKS] = '{default: 0};
 
   // output stage as seen at the ports
   bit out_active = 1'b0;
@@ -572,6 +592,9 @@ module tapir_rob_tb;
       end
       out_seq = model.present(axi_awid, axi_awaddr, axi_awcache, axi_awprot, axi_wdata, axi_wuser, cycle);
       present_cycles.push_back(cycle);
+      if (fair_check && out_seq >= 0) begin
+        fair_presented(model.lines[out_seq].bank);
+      end
       out_active = 1'b1;
       out_aw_done = 1'b0;
       out_w_done = 1'b0;
@@ -595,6 +618,35 @@ module tapir_rob_tb;
       end
     end
   endtask
+
+  // A bank that still holds a ready line of the checked range must not be
+  // passed over by more than seven commits of other banks.
+  function automatic void fair_presented(input int bank);
+    bit waiting[BANKS];
+    if (fair_skip > 0) begin
+      fair_skip--;
+      return;
+    end
+    foreach (waiting[b]) begin
+      waiting[b] = 1'b0;
+    end
+    for (int unsigned seq = fair_first; seq <= fair_last; seq++) begin
+      if (!model.lines[seq].presented) begin
+        waiting[model.lines[seq].bank] = 1'b1;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (b == bank) begin
+        fair_passed[b] = 0;
+      end else if (waiting[b]) begin
+        fair_passed[b]++;
+        if (fair_passed[b] > BANKS - 1) begin
+          fail($sformatf("bank %0d, with a ready line, passed over by %0d commits of other banks",
+                         b, fair_passed[b]));
+        end
+      end
+    end
+  endfunction
 
   task automatic b_edge();
     if (axi_bvalid && axi_bready) begin
@@ -1360,6 +1412,41 @@ module tapir_rob_tb;
       fill_bank(bank);
     end
     check_block_empty("full banks");
+
+    // Every entry of every bank written long before its translation
+    // returns. The latency outlasts the filling, so that a line taken as
+    // translated too early finds no older ready line ahead of it.
+    late_translations(8 * entries + 60);
+    check_block_empty("late translations in every entry");
+  endtask
+
+  // Fill every entry of every bank with lines whose translations return
+  // late, holding the B responses so that no entry is freed on the way.
+  // Each line has a stream of its own, so that nothing but its own
+  // translation holds it back.
+  task automatic late_translations(input int latency);
+    logic [7:0] stream;
+    logic [41:0] vline;
+    avoid_hazards = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      b_hold_bank[bank] = 1'b1;
+    end
+    for (int k = 0; k < entries; k++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        stream = bank_stream(bank, k);
+        vline = traffic_vline(stream);
+        xlat_slow[vline] = latency;
+        offer(stream, vline);
+      end
+    end
+    avoid_hazards = 1'b0;
+    while (b_held_list.size() < BANKS * entries && !finished) begin
+      @(posedge clk);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      b_hold_bank[bank] = 1'b0;
+    end
+    release_held_list(1);
   endtask
 
   // Hold every B response of a bank until its entries are all taken, free
@@ -1638,12 +1725,19 @@ module tapir_rob_tb;
     drain("stream pairs, older line above");
   endtask
 
+  // a random address difference that leaves the hazard hash as it is
+  function automatic logic [41:0] same_hash_mask();
+    logic [41:0] mask;
+    mask = 42'({$urandom, $urandom});
+    mask[11:0] = mask[23:12] ^ mask[35:24] ^ {6'b0, mask[41:36]};
+    return mask;
+  endfunction
+
   task automatic run_ordering();
     logic [41:0] hot_lines[8];
     logic [7:0] streams[16];
     logic [41:0] base;
     logic [41:0] twin;
-    logic [11:0] mask;
     set_short_latencies();
 
     // same lines from streams in every bank
@@ -1658,15 +1752,19 @@ module tapir_rob_tb;
     end
     check_block_empty("same lines across streams and banks");
 
-    // different lines with one hash
+    // Different lines with one hash, differing in every field that the
+    // hash folds. The older line of each pair is in each bank in turn, and
+    // its B response comes late, so a missed chain lets the younger one pass.
+    b_min_latency = 30;
+    xlat_max_latency = 8;
     for (int i = 0; i < 100; i++) begin
       base = 42'({$urandom, $urandom});
-      mask = 12'($urandom);
-      twin = base ^ {18'b0, mask, mask};
-      offer(bank_stream($urandom_range(7, 0), $urandom_range(31, 0)), base);
+      twin = base ^ same_hash_mask();
+      offer(bank_stream(i % 8, $urandom_range(31, 0)), base);
       offer(bank_stream($urandom_range(7, 0), $urandom_range(31, 0)), twin, 1'b0, $urandom_range(3, 0));
     end
     check_block_empty("different lines with one hash");
+    set_short_latencies();
 
     // age and stream order at every entry
     for (int group = 0; group < 2; group++) begin
@@ -1854,6 +1952,27 @@ module tapir_rob_tb;
     command(6, 1'b1, got);
     write_irq_enable(8'h00);
     check_block_empty("faults in several banks");
+
+    // A lone faulted line in every bank, so that the fault is the last
+    // response the bank has seen when the command arrives. The next line
+    // of each bank takes the same entry again.
+    for (int drop = 0; drop < 2; drop++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        stream = bank_stream(b, 21 + drop);
+        vline = next_vline(stream);
+        xlat_fault_code[vline] = 8'(8'hC0 + 8 * drop + b);
+        offer(stream, vline);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        command(b, drop[0], got);
+      end
+      check_block_empty(drop ? "lone faulted lines dropped" : "lone faulted lines released");
+      for (int b = 0; b < BANKS; b++) begin
+        stream = bank_stream(b, 23);
+        offer(stream, next_vline(stream));
+      end
+      check_block_empty("lines after the lone faults");
+    end
     progress("directed fault cases done");
 
     // random faults, answered as they are reported
@@ -2305,6 +2424,86 @@ module tapir_rob_tb;
     b_exokay_pct = 0;
   endtask
 
+  // Hold the translations of every bank, then give each bank its own back
+  // to back, while two more lines are allocated there. The younger of the
+  // two is answered first, so its response meets the older line's address
+  // still waiting for the register file's write port.
+  task automatic response_bursts(input int held);
+    logic [7:0] stream;
+    logic [41:0] vline;
+    longint start;
+    avoid_hazards = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      xlat_hold_bank[bank] = 1'b1;
+    end
+    for (int i = 0; i < held; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        stream = bank_stream(bank, i);
+        offer(stream, traffic_vline(stream));
+      end
+    end
+    wait_link_idle();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      while (xlat_held[bank].size() < held && !finished) begin
+        @(posedge clk);
+      end
+    end
+    wait_cycles(10);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      xlat_hold_bank[bank] = 1'b0;
+      start = cycle + 2;
+      for (int i = 0; i < 2; i++) begin
+        stream = bank_stream(bank, 24 + i);
+        vline = traffic_vline(stream);
+        xlat_slow[vline] = (i == 0) ? 16 : 1;
+        offer(stream, vline, 1'b0, 0, start + 1);
+      end
+      while (cycle + 1 < start && !finished) begin
+        @(posedge clk);
+      end
+      while (xlat_held[bank].size() != 0) begin
+        xlat_burst.push_back(xlat_held[bank].pop_front());
+      end
+      wait_link_idle();
+      wait_cycles(2 * held);
+    end
+    avoid_hazards = 1'b0;
+    drain("translation responses back to back");
+  endtask
+
+  // Every bank holds ready lines behind a stalled fabric, which then takes
+  // a line every few cycles, so that the commit arbiter often finds no free
+  // queue slot. The count starts after twice the queue's lines, because
+  // the lines queued when the fabric opens were granted while it was held.
+  task automatic fair_commits(input int per_bank);
+    int unsigned first;
+    avoid_hazards = 1'b1;
+    aw_hold_low = 1'b1;
+    w_hold_low = 1'b1;
+    first = traffic(BANKS * per_bank, PATTERN_ROUND8);
+    avoid_hazards = 1'b0;
+    wait_link_idle();
+    while (model.outstanding_translations() != 0 && !finished) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    foreach (fair_passed[b]) begin
+      fair_passed[b] = 0;
+    end
+    fair_first = first;
+    fair_last = first + BANKS * per_bank - 1;
+    fair_skip = 16;
+    fair_check = 1'b1;
+    aw_ready_pct = 50;
+    w_ready_pct = 50;
+    aw_hold_low = 1'b0;
+    w_hold_low = 1'b0;
+    drain("commits behind a throttled fabric");
+    fair_check = 1'b0;
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+  endtask
+
   task automatic run_backpressure();
     int unsigned first;
     set_short_latencies();
@@ -2354,6 +2553,16 @@ module tapir_rob_tb;
     wait_link_idle();
     xlat_ready_pct = 100;
     check_block_empty("translation stalls in every bank");
+
+    // translation responses back to back into each bank
+    xlat_min_latency = 1;
+    xlat_max_latency = 20;
+    response_bursts(16);
+    check_block_empty("translation responses back to back");
+
+    // round robin of the commit grant while the queue is full
+    fair_commits(12);
+    check_block_empty("commits behind a throttled fabric");
   endtask
 
   // case files
