@@ -110,3 +110,21 @@ records beside this file describe the runs that decided something.
      - not run
      - 9,643 um2
      - Trial global route of the top
+   * - bank, 26 entries, SRAMs on a clock-gate leaf
+     - global route (stopped)
+     - +2.2
+     - 
+     - -103.3 (hold repair stalled)
+     - 0
+     - not run
+     - 
+     - Bank clock tree, routing and first sign-off
+   * - bank, 26 entries
+     - GDS and sign-off
+     - -13.6
+     - -28.7
+     - +11.9
+     - 0
+     - 0
+     - 5,737 um2 with SRAMs (59.5%)
+     - Bank clock tree, routing and first sign-off

@@ -1,5 +1,5 @@
 # Tapir-ROB bank partition
-include = "signoff/tapir_bank.limits.toml"
+include = ["signoff/tapir_bank.limits.toml", "signoff/tapir_bank.sources.toml"]
 design = "designs/tapir_bank.json"
 
 [files]
