@@ -33,6 +33,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/tapir_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/tapir_bank_fast.lib
 
+# Reports
+# The flow's own metrics report took over twenty minutes after the clock
+# tree at this size. The project's own reports run after each stage instead.
+export SKIP_REPORT_METRICS = 1
+
 # Synthesis
 # The stock adder map (FAx1, HAxp5) is slow at this size, and synth's own
 # fast ABC pass only delays the real mapping.
@@ -59,9 +64,36 @@ export PDN_TCL = flow/tapir_rob/pdn.tcl
 export POST_PDN_TCL = flow/tapir_rob/pins.tcl
 
 # Placement
+# The chains are stitched once the cells have a place, the scan enable and
+# the chains left free in the flow's constraints so that the shift paths get
+# repaired too.
+export POST_GLOBAL_PLACE_TCL = flow/tapir_rob/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tapir_rob/detail_place.tcl
+export LAYER_PARASITICS_FILE = flow/tapir_rob/parasitics.tcl
+
+# Clock tree
+# The tree builder reaches each bank's clock pin early by the bank's own
+# insertion delay, which it reads from the bank's Liberty. The port budgets
+# count from the built tree, so the constraints are read again before the
+# repair, under a name of our own because the flow has cleared SDC_FILE by
+# then.
+export TOP_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/tapir_rob/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 # Top signals use M2 to M7. M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/tapir_rob/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/tapir_rob/global_route.tcl
+
+# Final
+# The report extracts parasitics and writes the SPEF. The GDS holds the
+# bank's own layout, from the bank flow, in each of the eight copies. The
+# bank's SRAM views carry no layout, so their cells stay empty.
+export PRE_FINAL_REPORT_TCL = flow/tapir_rob/final_report.tcl
+export ADDITIONAL_GDS = build/tapir_bank/results/asap7/tapir_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -5,10 +5,9 @@
 # them. Move each to the near edge of the top region at its own height, so
 # that the legalizer finds a site close by: that edge is where a driver of
 # a bank wire belongs.
+source flow/tapir_rob/geometry.tcl
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set west [expr {[$die xMin] + [$die dx] / 3}]
-set east [expr {[$die xMax] - [$die dx] / 3}]
+lassign [tapir_top_region_dbu] west east
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {

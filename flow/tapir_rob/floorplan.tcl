@@ -1,13 +1,15 @@
 # Top floorplan: rows in the top region only
 
+source flow/tapir_rob/geometry.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] - [$die xMin]}]
+lassign [tapir_top_region_dbu] top_west top_east
 
-# Clip every row to the middle third of the die. The banks and the plain
-# channels between them get no rows, so no cell or tap lands there. The
-# rows on the north and south edges go too: pdngen drops the vias of a rail
-# that straddles the die edge (PDN-0195), which would leave it floating.
+# Clip every row to the top region, between the inner bank columns. The
+# banks and the plain channels between them get no rows, so no cell or tap
+# lands there. The rows on the north and south edges go too: pdngen drops
+# the vias of a rail that straddles the die edge (PDN-0195), which would
+# leave it floating.
 set clipped 0
 set removed 0
 foreach row [$block getRows] {
@@ -20,8 +22,8 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set site_width [$site getWidth]
   lassign [$row getOrigin] origin_x origin_y
-  set low [expr {$origin_x + int(ceil(($die_width / 3.0 - $origin_x) / $site_width)) * $site_width}]
-  set high [expr {$origin_x + int(floor((2 * $die_width / 3.0 - $origin_x) / $site_width)) * $site_width}]
+  set low [expr {$origin_x + int(ceil(double($top_west - $origin_x) / $site_width)) * $site_width}]
+  set high [expr {$origin_x + int(floor(double($top_east - $origin_x) / $site_width)) * $site_width}]
   set name [$row getName]
   set orient [$row getOrient]
   set direction [$row getDirection]
@@ -32,7 +34,7 @@ foreach row [$block getRows] {
   incr clipped
 }
 puts [format "floorplan: %d rows clipped to x %.3f to %.3f um, %d edge rows removed" $clipped \
-  [ord::dbu_to_microns [expr {$die_width / 3}]] [ord::dbu_to_microns [expr {2 * $die_width / 3}]] $removed]
+  [ord::dbu_to_microns $top_west] [ord::dbu_to_microns $top_east] $removed]
 
 # Swap the flops for scan flops
 # The reset synchronizers stay plain and out of the chains: their first

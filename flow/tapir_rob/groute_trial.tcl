@@ -6,12 +6,13 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_5_place_dp.odb
 read_sdc constraints/tapir_rob_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
-# Route M2 to M7 with the platform's layer adjustment. A trial needs the
-# picture rather than a clean route, so the router stops after ten rounds
-# of congestion repair and keeps what overflow is left.
+# Route with the flow's own layer settings. A trial needs the picture
+# rather than a clean route, so the router stops after ten rounds of
+# congestion repair and keeps what overflow is left.
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_0_groute_trial_congestion.rpt
 write_db $::env(RESULTS_DIR)/5_0_groute_trial.odb

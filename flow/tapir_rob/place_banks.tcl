@@ -21,14 +21,15 @@ set bank_height [ord::dbu_to_microns [$master getHeight]]
 
 # Column and row edges
 # The outer columns are flush with the west and east edges, the inner ones
-# one channel further in, so each inner column meets the top region, the
-# middle third of the die. The channel between the rows takes what the two
-# rows leave of the height.
-set column_channel [expr {($die_width / 1.5 - 4 * $bank_width) / 2}]
-set west_outer 0.0
-set west_inner [expr {$bank_width + $column_channel}]
-set east_inner [expr {$die_width - 2 * $bank_width - $column_channel}]
-set east_outer [expr {$die_width - $bank_width}]
+# one channel further in, so the top region lies between the inner columns
+# and holds the middle third of the die. The channel between the rows takes
+# what the two rows leave of the height.
+source flow/tapir_rob/geometry.tcl
+set columns [tapir_columns]
+set west_outer [dict get $columns west_outer]
+set west_inner [dict get $columns west_inner]
+set east_inner [dict get $columns east_inner]
+set east_outer [dict get $columns east_outer]
 set south 0.0
 set north [expr {$die_height - $bank_height}]
 

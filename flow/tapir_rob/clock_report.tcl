@@ -1,0 +1,121 @@
+# Top clock arrivals
+
+# Report, for the built tree, the register arrivals of clk and clk_csr, the
+# arrival at each bank's clock pin plus the bank's own insertion delay, and
+# the spread of each interface's port registers about the clock's mean.
+# Late arrivals are the slow corner's and early ones the fast corner's.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(CLOCK_STAGE)
+load_design $stage.odb $stage.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+if {$stage eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set source "extracted parasitics"
+} elseif {$stage eq "4_cts"} {
+  estimate_parasitics -placement
+  set source "placement parasitics"
+} else {
+  estimate_parasitics -global_routing
+  set source "global-route parasitics"
+}
+puts "clock_report: $stage, $source"
+
+# The bank's insertion delay from its slow view
+set view_file [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]
+set stream [open $view_file]
+set view [read $stream]
+close $stream
+if {![regexp {max_clock_tree_path;?\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $view -> bank_latency]} {
+  error "clock_report: the bank's slow view gives no max_clock_tree_path"
+}
+
+# Late and early arrival of the rising edge at a pin, in ps
+proc tapir_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  return [list [expr {$late}] [expr {$early}]]
+}
+
+# Registers by clock, banks aside
+set registers [dict create clk {} clk_csr {}]
+foreach pin [all_registers -clock_pins] {
+  if {[string match u_bank* [get_full_name $pin]]} {
+    continue
+  }
+  foreach clock [get_property $pin clock_domains] {
+    dict lappend registers [get_name $clock] $pin
+  }
+}
+
+# Register arrivals and skew
+puts [format "clock_report: %-8s %6s %9s %9s %9s %9s %9s %9s" clock regs "min ps" "mean ps" "max ps" \
+  "skew ps" "fast min" "fast max"]
+set means [dict create]
+foreach clock {clk clk_csr} {
+  set late {}
+  set early {}
+  foreach pin [dict get $registers $clock] {
+    lassign [tapir_arrival $pin] pin_late pin_early
+    lappend late $pin_late
+    lappend early $pin_early
+  }
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  dict set means $clock $mean
+  puts [format "clock_report: %-8s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $clock [llength $late] \
+    [tcl::mathfunc::min {*}$late] $mean [tcl::mathfunc::max {*}$late] \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+puts [format "clock_report: sign-off's mean arrival, clk %.1f ps slow and %.1f ps fast, clk_csr %.1f ps slow and %.1f ps fast" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] \
+  [mean_clock_arrival clk_csr slow] [mean_clock_arrival clk_csr fast]]
+
+# Bank clock pins: the bank's registers see the pin's arrival plus the
+# bank's insertion delay
+puts [format "clock_report: bank insertion delay %.1f ps (slow view)" $bank_latency]
+puts [format "clock_report: %-8s %9s %9s %9s" bank "pin ps" "regs ps" "vs top"]
+foreach bank {0 1 2 3 4 5 6 7} {
+  lassign [tapir_arrival [get_pins u_bank$bank/clk]] late early
+  set registers_at [expr {$late + $bank_latency}]
+  puts [format "clock_report: u_bank%d %9.1f %9.1f %+9.1f" $bank $late $registers_at \
+    [expr {$registers_at - [dict get $means clk]}]]
+}
+
+# Port registers of each interface about the clock's mean
+puts [format "clock_report: %-8s %-8s %6s %9s %9s" interface clock regs "min ps" "max ps"]
+foreach {interface clock} {link_ clk xlat_ clk axi_ clk csr_ clk_csr} {
+  set inputs [get_ports -quiet "${interface}*" -filter "direction == input"]
+  set outputs [get_ports -quiet "${interface}*" -filter "direction == output"]
+  set pins {}
+  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      lappend pins $clock_pin
+    }
+  }
+  foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  set offsets {}
+  foreach pin [lsort -unique $pins] {
+    if {[string match u_bank* [get_full_name $pin]]} {
+      continue
+    }
+    lappend offsets [expr {[lindex [tapir_arrival $pin] 0] - [dict get $means $clock]}]
+  }
+  if {![llength $offsets]} {
+    error "clock_report: no port registers found for $interface"
+  }
+  puts [format "clock_report: %-8s %-8s %6d %+9.1f %+9.1f" $interface $clock [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}

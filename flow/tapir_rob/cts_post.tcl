@@ -1,0 +1,73 @@
+# Top clock tree, after
+
+# Read the constraints on the built tree. The port budgets then count from
+# the registers' mean arrival. The flow has unset SDC_FILE by now.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the clk groups and the banks
+# The bank's registers arrive between its view's shortest and longest clock
+# tree path after its clock pin, so the middle of the two at the slow corner
+# stands for its insertion delay.
+source flow/tapir_rob/geometry.tcl
+source flow/tapir_rob/clock_balance.tcl
+set view_file [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]
+set stream [open $view_file]
+set view [read $stream]
+close $stream
+foreach side {min max} {
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $side]
+  if {![regexp $pattern $view -> bank_$side]} {
+    error "cts_post: the bank's slow view gives no ${side}_clock_tree_path"
+  }
+}
+tapir_clock_balance [expr {($bank_min + $bank_max) / 2}] 10.0
+
+# Delay clk_csr at its root until its registers' mean arrival matches that
+# of the clk registers at the slow corner, because the register clock is the
+# chip's divide-by-two of clk with aligned edges. Every clk_csr register
+# sees the same added delay, so the chain beside the port is sized by the
+# arrival at the tree's root alone, and the means are measured once before
+# and once after. The root's arrival is the late one, which carries the 5%
+# derate, while the mean lies midway between early and late.
+set port [[ord::get_db_block] findBTerm clk_csr]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set location [list [ord::dbu_to_microns [$port_box xCenter]] \
+  [ord::dbu_to_microns [expr {[$port_box yCenter] - 5000}]]]
+set root_pin ""
+foreach iterm [[$port getNet] getITerms] {
+  set root_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+if {$root_pin eq ""} {
+  error "cts_post: clk_csr drives no tree"
+}
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_csr slow]}]
+set start [get_property $root_pin arrival_max_rise]
+puts [format "cts_post: clk_csr mean arrival %.1f ps before clk's" $gap]
+set added 0.0
+set last_step 10.0
+set step 0
+while {1.05 * $gap - $added > $last_step / 2} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] -location $location \
+    -buffer_name clk_csr_delay$step -net_name clk_csr_delay$step
+  estimate_parasitics -placement
+  set previous $added
+  set added [expr {[get_property $root_pin arrival_max_rise] - $start}]
+  set last_step [expr {$added - $previous}]
+  incr step
+  if {$last_step <= 0 || $step > 60} {
+    error "cts_post: the delay buffers on clk_csr do not close the gap ($added of $gap ps after $step)"
+  }
+}
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_csr slow]}]
+puts [format "cts_post: %d delay buffers on clk_csr add %.1f ps, gap now %.1f ps" $step $added $gap]
+
+# Measure the budgets from the new arrivals, then repair and legalize
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

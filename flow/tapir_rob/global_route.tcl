@@ -1,0 +1,58 @@
+# Top global route, before
+
+# Give M6 its tracks back over the banks
+# The router takes half of M6's capacity over every bank, because M6 is the
+# layer above the bank's M5 obstruction and its default via is wider than
+# 0.8 of its pitch: it keeps room for vias down to pins that the bank does
+# not have there. With the quarter kept for the detailed router, the outer
+# banks' buses then see three of the nine tracks in a gcell, where they
+# need about half of the real tracks. A layer adjustment of -1 doubles M6
+# everywhere, so that the banks get their tracks back, and region
+# adjustments take back what that adds outside the banks: 0.625 of the
+# doubled capacity leaves the usual three quarters of the real tracks. Over
+# the banks, where M6 carries only straight wires, a tenth is kept. The
+# router leaves the last gcell row and column under each bank unhalved, so
+# a strip along a bank's north and east edges takes back another half.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# Adjust M6 in one region
+proc tapir_region {name x0 y0 x1 y1 adjustment} {
+  set_global_routing_region_adjustment -layer M6 -adjustment $adjustment \
+    [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+      [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+  puts [format "global_route: M6 adjustment %.3f over %s, x %.3f to %.3f um, y %.3f to %.3f um" \
+    $adjustment $name [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] \
+    [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+}
+
+# Walk the bank columns west to east: the channel before each column, the
+# row channel between its two banks, and the banks themselves. The region
+# after the inner west column is the top region.
+set_global_routing_layer_adjustment M6 -1.0
+set low [expr {[$die yMin] + 1}]
+set high [expr {[$die yMax] - 1}]
+set previous [expr {[$die xMin] + 1}]
+set strip [ord::microns_to_dbu 0.6]
+foreach {south north} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7} {
+  set south_box [[$block findInst $south] getBBox]
+  set north_box [[$block findInst $north] getBBox]
+  set x0 [$south_box xMin]
+  set x1 [$south_box xMax]
+  if {$x0 > $previous} {
+    tapir_region "the channel west of $south" $previous $low $x0 $high 0.625
+  }
+  tapir_region "the row channel of $south and $north" $x0 [$south_box yMax] $x1 [$north_box yMin] 0.625
+  tapir_region $south $x0 $low $x1 [$south_box yMax] 0.1
+  tapir_region $north $x0 [$north_box yMin] $x1 $high 0.1
+  foreach box [list $south_box $north_box] {
+    set y0 [expr {max([$box yMin], $low)}]
+    set y1 [expr {min([$box yMax], $high)}]
+    tapir_region "the north edge" $x0 [expr {$y1 - $strip}] $x1 $y1 0.5
+    tapir_region "the east edge" [expr {$x1 - $strip}] $y0 $x1 $y1 0.5
+  }
+  set previous $x1
+}
+if {$previous < [$die xMax] - 1} {
+  tapir_region "the channel east of u_bank6" $previous $low [expr {[$die xMax] - 1}] $high 0.625
+}
