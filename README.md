@@ -10,7 +10,7 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 `tapir_bank`, hardened once and placed eight times around the top level,
 `tapir_rob`.
 
-![Placed bank partition](doc/figures/tapir_bank_place.png)
+![Routed bank partition](doc/figures/tapir_bank_route.png)
 
 ## Test command
 
@@ -18,10 +18,17 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 bash .ci/run
 ```
 
-It runs sign-off's lock, design, bench and mutant checks on both levels, the
-four-state reset check, the bank's flow through global placement with its
-constraint and floorplan gates, the top's synthesis, and sign-off's early
-checks of both levels. It ends with a line `ci: N passed, N failed`.
+It runs sign-off's lock, design, bench, coverage and mutant checks on both
+levels, the four-state reset check and its fault case, the bank's flow
+through global placement with its constraint and floorplan gates, the top's
+synthesis, and sign-off's early checks of both levels. It ends with a line
+`ci: N passed, N failed`.
+
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+full sign-off of each and the project's own checks (`make checks`: flat
+timing, scan shift, the netlist four-state run and the targets that
+sign-off does not measure). `make check-scripts-fail` shows each own check
+failing on a bad input.
 
 ## Tools
 
@@ -29,98 +36,92 @@ checks of both levels. It ends with a line `ci: N passed, N failed`.
 |---|---|
 | `signoff` (installed) | the project's sign-off; only `SIGNOFF PASS` is signed off |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7) | synthesis to layout |
+| OpenSTA (`sta`) | flat timing across both levels (`make flat-timing`) |
 | Yosys with `read_slang` | synthesis |
-| Verilator | the testbench (`make sim`, `make sim-all`) |
-| Icarus Verilog | the four-state reset check (`make xcheck`) |
+| Verilator | the testbench (`make sim`, `make sim-all`) and the scan shift run |
+| Icarus Verilog | the four-state reset checks (`make xcheck`, `make xcheck-netlist`) |
 | rumur (Debian package) | the protocol models (`make model`, outside CI) |
 | KLayout | layout pictures and GDS |
 
 ## Targets against results
 
-Figures come from commits 9f2ff36 and 4d9d1bd (testbench and mutants, two
-CI dry runs of .ci/run, with equal figures) and from the flow runs recorded in `runs/` ("Bank placement at 54%
-utilization", "Global placement of the top", "Trial global route of the
-top"). Figures on SRAM paths rest on the kit's typical-only SRAM views and
-are estimates. Nothing is signed off yet.
+Bank figures come from the full sign-off run of the routed bank at commit
+d4aa4dd (`runs/bank_route.rst`, `runs/signoff.csv`). Testbench, coverage
+and mutant figures of the top come from the commit that adds the top's
+timing changes, and the top's timing from its placement runs
+(`runs/README.rst`). Figures on SRAM paths rest on the kit's typical-only
+SRAM views and are estimates. Nothing is signed off yet.
 
 | Target (the specification's) | Measured | Where | State |
 |---|---|---|---|
-| sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks, which is not a spread pattern | bench `workload` | met |
+| sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
-| commit latency, 9 cycles or less, every bank | 6 | bench `latency` | met |
-| core clock 850 MHz at SS, 0.63 V, 100 C | bank placed: +51.6 ps setup (ideal clock); top at global placement: -591 ps | runs records | bank met at placement; top open |
-| hold at FF | bank placed: -0.4 ps before the clock tree and hold repair | runs records | not run after the clock tree |
-| partition utilization 54% | 54.1% | `make check-floorplan` | met at placement |
-| bank cells about 24,000 | 23,055 synthesized, 24,404 placed (ENTRIES = 26) | `runs/bank_outline.rst` | |
-| top's own cells about 16,000 (ceiling 32,000) | 44,766 synthesized before the per-bank register copies, 48,597 after | `runs/top_synthesis.rst` | over the estimate; see Status |
-| SLVT at most 35% of cells | bank 0%; top 11.3% after synthesis | runs records | met so far |
-| channels at most 10 um | 9.952 um nominal (one M5 track under 10 um) | `runs/top_outline.rst` | met |
-| M6 over a bank within 65% (plan) | 58.7% worst edge | `scripts/report_m6_use.tcl` | met in the trial route |
-| static IR drop 2% (0.5% bank, 1.5% top) | not run | | open |
-| flat timing at SS and FF on extracted parasitics | not run | | open |
-| mutants: 85% of 30, 70% of 20 in control | bank: pass; top: 24 of 30 (80%) | sign-off `mutants` | top open |
-
+| commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency`, `make check-targets` | met on RTL and on the bank's netlists |
+| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: -13.6 ps on 5 endpoints; top placed: -14.4 ps on 1 endpoint (ideal clock) | sign-off `slack`; top placement | open |
+| hold at FF | bank routed: +11.9 ps | sign-off `slack` | bank met; top not routed |
+| partition utilization 54% | 54.1% placed; 59.5% routed, after 4,648 hold buffers | `make check-targets` | met at placement |
+| bank cells about 24,000 | 23,051 synthesized, 28,494 routed (ENTRIES = 26) | sign-off `size` | met |
+| top's own cells about 16,000 (ceiling 32,000) | 50,833 synthesized with the timing changes | top synthesis | over the estimate; see Status |
+| SLVT at most 35% of cells | bank 0.3%; top 9.4% placed | `make check-targets` | met so far |
+| channels at most 10 um | 9.960 and 9.912 um between columns, 9.720 um between rows | `make check-targets` | met at placement |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 36.7% on VDD at the register file, fed at the top's landing points; 1.1% average | sign-off `ir` | open |
+| flat timing at SS and FF on extracted parasitics | script ready, top not routed | `make flat-timing` | open |
+| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top placed: 17 chains stitched | `make scan-shift` | bank met; top final open |
+| coverage 90% of lines and branches | bank 100% and 98.9%; top 100% and 99.5% | sign-off `coverage` | met |
+| mutants: 85% of 30, 70% of 20 in control | bank 90% and 85%; top 80% | sign-off `mutants` | top open |
 
 ## Status
 
-RTL freeze has not been declared. The design is at its trial netlist: the
-full RTL of both levels, the testbench with its reference model and eleven
-runs, two protocol models, the constraints of both levels and modes, and the
-flows through placement.
+RTL freeze: the bank RTL is frozen at the routed layout (commit a818e1e,
+`ENTRIES` = 26). The top RTL takes its last timing changes in this pass
+(registered free-entry offers, staged waiting-line selects, per-side copies
+of the bank-facing registers and resets); its freeze waits for a routed
+top.
+
+The outline: the bank is 130.344 x 80.184 um, sized for 54% utilization of
+the placed bank (`runs/bank_outline.rst`, `runs/bank_placement.rst`). The
+die follows from the floorplan rules (a 5:1 strip, two rows of two bank
+columns on each side, channels of at most 10 um, the top region over the
+middle third), derived in `runs/top_strip_outline.rst`.
 
 Closed:
 
-- the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
-  the protocol models (`doc/models.rst`) and the review table
-  (`doc/design_review.rst`), with the second review's four cases;
-- the RTL of every unit at full size, with `ENTRIES` = 26, the smallest
-  size nearest 24,000 placed cells that sustains the single-bank rate at the
-  stated latencies;
-- the testbench: every run passes, with the figures above;
-- the bank placed at 54.1% with setup met at SS (ideal clock);
-- CI: sign-off's lock, design, bench and mutant checks on both levels, the
-  four-state reset check and its fault case, the bank flow through global
-  placement with its gates, the floorplan check, the top's synthesis, and
-  sign-off's early checks on both levels.
+- the specification, the interface, the protocol models and the review
+  table in `doc/`;
+- the RTL of every unit at full size; the testbench with its reference
+  model, all runs passing on RTL and on the bank's synthesized and final
+  netlists;
+- the bank from synthesis to GDS: clock tree with the SRAMs on the register
+  tree, routing with no violation and no antenna violation, GDS, views for
+  the top at the typical, slow and fast corners, each written in a session
+  of its own from constraints without drivers;
+- the bank's full sign-off run: 23 checks pass, among them gatesim, equiv,
+  routing, drc, lvs, crossings, clocks, electrical, coverage and mutants;
+- the project's own checks, each seen to fail on a bad input;
+- coverage in CI on both levels.
 
 Open (each stands in `signoff/pending` or below):
 
-- the top's mutant score is 80% against the bar of 85%; survivors need
-  better tests;
-- the top misses setup by 591 ps at global placement (placeholder bank
-  abstract, per-bank register copies in). The worst paths take the banks'
-  `free0_entry` and `free1_entry` unregistered into about ten levels of
-  allocation logic after a 187 ps wire; next come the waiting-line selects
-  that fan out to 119 loads across the top region, and `broadcast_valid`,
-  which still has one copy for both sides. These need RTL changes: register
-  the offered entries on arrival, stage the bus selects, and copy the
-  broadcast valid per side;
-- the top floorplan uses a placeholder bank abstract of 137.16 x 79.92 um.
-  With the placed bank's 130.344 x 80.184 um the die would be 811.890 x
-  170.100 um, only 4.77:1, so the bank outline must be settled against both
-  the 5:1 strip and the 54% utilization before RTL freeze;
-- the top's scan chains are not stitched: the shared stitch script needs
-  per-clock chains, chains that start at a bank's scan output, and must
-  never remove a macro;
-- the top's sign-off configuration names bank views under
-  `build/tapir_bank/views`, which the bank flow does not write yet, and needs
-  a typical view of the bank;
-- the trial top global route overflows over the inner banks (the router
-  takes only three M6 tracks a gcell as free there); the cause is not found;
-- the top's own cell count (about 48,600 with buffers) is three times the
-  estimate of 16,000 and above the planned size of 32,000 cells in the
-  limits, because of the datapath that the plan's review added (the AW and W
-  queue, the waiting lines, the per-bank registers); sign-off's size check,
-  which allows 1.5 times the planned size without buffers, has not been run;
-- 184 of the bank's 476 inputs pass through logic before a register, which
-  the plan's budget does not expect; it meets timing at placement with 51.6 ps
-  to spare;
-- two counterexample cases of the protocol models (`model_reset_presented_write`,
-  `model_reset_twice_late_response`) need case commands that the testbench
-  does not have yet (`stall`, `core_reset nowait`), so they are not run;
-- clock trees, routing, GDS, IR drop, flat timing, the scan-shift simulation
-  and the full sign-off of both levels have not been run.
-
+- bank setup: -13.6 ps at SS on 5 endpoints from `xrsp_entry`; the
+  scripted timing ECO (`make bank-eco`) fixes it on the flow's estimate,
+  but its incremental detailed route did not converge;
+- bank IR drop: 36.7% on VDD at the register file with the bank fed only at
+  the top's landing rows; the SRAMs need denser M5 straps and the top
+  closer landing rows;
+- bank `rtl` check: synthesis names the 26 x 26 dependency matrix as two
+  words, so 31 register names do not line up with the RTL's rows; equiv
+  passes;
+- the top: its flow has reached the clock tree; routing, GDS, the full
+  sign-off, flat timing, the top's scan shift on its final netlist and its
+  IR drop have not been run;
+- the top's mutant score is 80% against the bar of 85%;
+- the top's own cell count (50,833) is three times the estimate of 16,000
+  and above the limits' planned size of 32,000 cells, because of the AW and
+  W queue, the waiting lines and the per-bank registers that the plan's
+  review added; sign-off's size check has not been run on it;
+- the bank's detailed routing took 1 hour 45 minutes on 8 threads, most of
+  it on M2; the next full run should move demand to M4 and M5 by layer
+  adjustments.
 
 ## Layout of the repository
 
