@@ -128,3 +128,12 @@ records beside this file describe the runs that decided something.
      - 0
      - 5,737 um2 with SRAMs (59.5%)
      - Bank clock tree, routing and first sign-off
+   * - top, RTL timing changes, routed bank views
+     - global placement and repair
+     - -14.4
+     - -14.4
+     - -20.5 (ideal clocks)
+     - 
+     - not run
+     - 50,833 cells synthesized
+     - Top placement after the RTL timing changes

@@ -47,9 +47,9 @@ failing on a bad input.
 
 Bank figures come from the full sign-off run of the routed bank at commit
 d4aa4dd (`runs/bank_route.rst`, `runs/signoff.csv`). Testbench, coverage
-and mutant figures of the top come from the commit that adds the top's
-timing changes, and the top's timing from its placement runs
-(`runs/README.rst`). Figures on SRAM paths rest on the kit's typical-only
+and mutant figures of the top come from a CI dry run of `.ci/run` at commit
+446ce9b, which has the top's timing changes, and the top's timing from its
+placement run with those changes (`runs/top_rtl_timing.rst`). Figures on SRAM paths rest on the kit's typical-only
 SRAM views and are estimates. Nothing is signed off yet.
 
 | Target (the specification's) | Measured | Where | State |
@@ -67,8 +67,8 @@ SRAM views and are estimates. Nothing is signed off yet.
 | static IR drop 2% (0.5% bank, 1.5% top) | bank 36.7% on VDD at the register file, fed at the top's landing points; 1.1% average | sign-off `ir` | open |
 | flat timing at SS and FF on extracted parasitics | script ready, top not routed | `make flat-timing` | open |
 | scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top placed: 17 chains stitched | `make scan-shift` | bank met; top final open |
-| coverage 90% of lines and branches | bank 100% and 98.9%; top 100% and 99.5% | sign-off `coverage` | met |
-| mutants: 85% of 30, 70% of 20 in control | bank 90% and 85%; top 80% | sign-off `mutants` | top open |
+| coverage 90% of lines and branches | bank 100% and 98.9%; top 100% and 100% | sign-off `coverage` | met |
+| mutants: 85% of 30, 70% of 20 in control | bank 90% and 85%; top 80% and 90% | sign-off `mutants` | top open |
 
 ## Status
 
