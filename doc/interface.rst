@@ -43,8 +43,11 @@ their output is used. The logic behind a reset is therefore in reset from the
 third rising edge of its clock after the input falls, and leaves it at the
 fourth rising edge after the input rises. Its ports are gated one edge
 earlier on assertion, so that no transfer is accepted by logic that is being
-reset. With nothing outstanding, ``link_ready`` rises within eight ``clk``
-cycles of ``rst_n`` rising.
+reset. The banks, which hold the buffered writes, follow the rest of the
+core-side logic by one edge. They are in reset from the fourth rising edge
+after ``rst_n`` falls and leave it at the fifth after it rises. With nothing
+outstanding, ``link_ready`` rises within eight ``clk`` cycles of ``rst_n``
+rising.
 While the core reset is in effect ``link_ready``, ``xlat_req_valid`` and
 ``axi_bready`` are low. While the register-domain reset is in effect
 ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
@@ -404,9 +407,12 @@ The rates in the next section hold when the partners meet these latencies.
      - high
 
 For a lone line, with no other traffic, a translation response in cycle *R*
-sets the commit grant in cycle *R* + 4, and the W beat is presented in cycle
-*R* + 10. The commit latency, from the grant to the W beat, is 6 cycles for
-every bank. The specification's bound is 9 cycles.
+sets the commit grant in cycle *G* = *R* + 4, and the W beat is presented in
+cycle *G* + 6 = *R* + 10. The commit latency, from the grant to the W beat,
+is 6 cycles for every bank. The specification's bound is 9 cycles. A line is
+presented in *G* + 6 whenever the AW and W of every earlier granted line
+have been accepted by the end of cycle *G* + 5. Otherwise it is presented
+after them, in *G* + 7 at the earliest.
 
 Throughput
 ----------
@@ -499,14 +505,14 @@ The record then moves to the next faulted stream of that bank, if any.
 Resets
 ------
 
-A core reset alone discards every buffered write, every fault record and the
-counters. The AW and W already presented on the AXI channels are completed.
-The epoch bit in the tags and AXI IDs flips, and ingress stays closed
-(``link_ready`` low, ``STATUS[8]`` clear) until every translation request and
-every write issued before the reset has been answered. While ingress is
-closed, every translation response and B response is counted and dropped.
-Later responses that carry the old epoch are dropped too. The register interface
-keeps working during and after a core reset.
+A core reset alone discards every buffered write, every fault record, any
+armed error injection and the counters. The AW and W already presented on
+the AXI channels are completed. The epoch bit in the tags and AXI IDs flips,
+and ingress stays closed (``link_ready`` low, ``STATUS[8]`` clear) until
+every translation request and every write issued before the reset has been
+answered. While ingress is closed, every translation response and B response
+is counted and dropped. Later responses that carry the old epoch are dropped
+too. The register interface keeps working during and after a core reset.
 
 A register-domain reset alone makes the AXI4-Lite slave idle, clears
 ``IRQ_ENABLE`` and disarms error injection. It leaves the buffered writes, the

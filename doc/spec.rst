@@ -163,8 +163,9 @@ are 5 bits wide. Pulses last one cycle.
    * - Signal
      - Description
    * - ``clk``, ``rst_n``
-     - Core clock, and the core reset already retimed in the top (synchronous,
-       asserted low).
+     - Core clock, and the core reset (synchronous, asserted low) from the
+       top's reset register for the bank's side of the die, one for banks 0
+       to 3 in the west and one for banks 4 to 7 in the east.
    * - ``scan_en``, ``scan_in[3:0]``
      - Scan.
    * - ``alloc_valid``, ``alloc_entry``, ``alloc_stream[7:0]``,
@@ -211,12 +212,17 @@ are 5 bits wide. Pulses last one cycle.
      - Scan.
    * - ``free0_valid``, ``free0_entry``, ``free1_valid``, ``free1_entry``
      - The two lowest free entries. An allocation is reflected from the
-       cycle after the one in which ``alloc_valid`` is high. In a cycle in
-       which ``alloc_valid`` is high, the top must not allocate that entry
-       again, so it takes ``free1`` when ``free0`` is the entry being
-       allocated. The bank may withhold both offers for a cycle while an
-       allocation's address waits for the register file's write port, and
-       offers a freed entry from the second cycle after its B response.
+       cycle after the one in which ``alloc_valid`` is high. The top
+       registers the offers of cycle *t* and allocates from them in cycle
+       *t* + 1, with ``alloc_valid`` in *t* + 2. An offer of cycle *t* that
+       names the entry allocated with ``alloc_valid`` in *t* or *t* + 1 is
+       masked. The top takes ``free0`` if it is valid and not masked,
+       otherwise ``free1``, and if both are masked or invalid it allocates
+       nothing in this bank from that cycle's offers. ``alloc_valid`` is
+       high in at most two consecutive cycles. The bank withholds both
+       offers while an allocation's address waits in its write queue for
+       the register file, so at most two allocations meet a busy queue. A
+       freed entry is offered from the second cycle after its B response.
    * - ``wbuf_credit``
      - Pulse: one line has left the input buffer. The top starts with two
        credits for each bank.
@@ -283,8 +289,8 @@ translation response is on ``xlat_rsp``.
    * - *G* + 4
      - Word 0 on ``cw_data``, held in the top. Word 1 corrected.
    * - *G* + 5
-     - Word 1 on ``cw_data``. The top loads the line into the AW and W queue
-       or, when the queue is empty, straight into the output stage.
+     - Word 1 on ``cw_data``. The top loads the line into the output stage
+       or, if it must wait, into the landing register of the AW and W queue.
    * - *G* + 6
      - AW and W presented.
 
@@ -322,25 +328,36 @@ Top level
 Ingress
 ~~~~~~~
 
-A line accepted from the link is allocated in its bank when that bank offers
-a free entry and a waiting line is free. Allocation and the hash broadcast
-happen in arrival order, at most one a cycle. The line then waits in one of
-four shared waiting lines until its bank's bus is free and a buffer credit is
-available, and goes out as two words in consecutive cycles. Lines for other
-banks pass a waiting line, so a bank that receives two lines in a row does not
-stall the link. The bank's ``chain_hit`` outputs are ORed in the top and
-returned to the new line's bank as ``pred_hit`` two cycles after the
-allocation.
+A line accepted from the link is allocated in its bank when that bank has a
+usable offer and a waiting line is free. Allocation and the hash broadcast
+happen in arrival order, at most one a cycle. The offers are taken from a
+register a cycle after the bank makes them, with the masking described for
+``free0`` and ``free1`` under the bank interface. The line then waits in one
+of four shared waiting lines until its bank's bus is free and a buffer credit
+is available, and goes out as two words in consecutive cycles. Each bus's
+schedule is decided a cycle ahead, so word 0 is on the bus two cycles after
+the line's ``alloc_valid`` at the earliest. Lines for other banks pass a
+waiting line, so a bank that receives two lines in a row does not stall the
+link. The bank's ``chain_hit`` outputs are ORed in the top and returned to the
+new line's bank as ``pred_hit`` two cycles after the allocation.
 
 AW and W queue
 ~~~~~~~~~~~~~~
 
 A line is granted six cycles before its W beat. The commit arbiter grants only
 while the queue has a free slot for the grant, counting the grants still in
-the pipeline, so a line is never lost when the fabric stalls. Eight slots
-cover the six-cycle pipeline and the slot's return, so the queue never
-throttles an unstalled fabric. When the queue is empty and the output stage
-is free, a line bypasses the queue.
+the pipeline, so a line is never lost when the fabric stalls. A grant holds
+its slot from *G* to *G* + 6 when its line does not wait, and a cycle longer
+for every cycle that the line waits. Eight slots therefore never throttle an
+unstalled fabric.
+
+A line that arrives from its bank in *G* + 5 goes straight into the output
+stage when the stage is free and no earlier line waits, and it is presented
+in *G* + 6. Otherwise it is written into a landing register and reaches the
+queue's tail a cycle later. The output stage always takes the oldest waiting
+line, the queue's head or else the landed line, so lines are presented in
+grant order, and a line that had to wait is presented in *G* + 7 at the
+earliest.
 
 Protocol guard and epoch
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,3 +392,7 @@ assertion is aligned to the clock too. A reset that falls just before a clock
 edge can therefore not reach the guard's counters in the middle of a
 handshake. The register-domain reset has one wrapper on ``clk_csr`` and one on
 ``clk`` for the core-side copies of configuration.
+
+The banks take the core reset through one more register for each side of
+the die, so that no register drives bank pins on both sides. A bank
+therefore enters and leaves reset one cycle after the top's core-side logic.

@@ -283,9 +283,10 @@ module tapir_commit
   // An arriving line goes straight to the output stage when the stage is
   // free and nothing waits. Otherwise it lands in a register and reaches
   // the queue's tail a cycle later, so the bank words load two registers
-  // rather than every slot. The landed line is always written at the tail,
-  // and the tail moves only if the stage does not take it, which keeps the
-  // AXI ready inputs off the queue's clock gates.
+  // rather than every slot. The landed line is always written at the tail
+  // and the tail always moves. When the stage takes the landed line, the
+  // head moves past it in the same cycle. This keeps the AXI ready inputs
+  // off the queue's clock gates and its tail.
   logic [QUEUE_LINES-1:0][RECORD_BITS-1:0] queue_q;
   logic [QUEUE_BITS-1:0] head_q;
   logic [QUEUE_BITS-1:0] tail_q;
@@ -296,15 +297,13 @@ module tapir_commit
   logic queue_empty;
   logic waiting;
   logic stage_free;
-  logic landed_taken;
   logic enqueue;
   logic dequeue;
 
   assign queue_empty = (fill_q == '0);
   assign waiting = !queue_empty || landed_q;
-  assign landed_taken = stage_free && queue_empty && landed_q;
-  assign enqueue = landed_q && !landed_taken;
-  assign dequeue = core_rst_n && stage_free && !queue_empty;
+  assign enqueue = landed_q;
+  assign dequeue = core_rst_n && stage_free && waiting;
   assign stage_load = core_rst_n && stage_free && (arriving || waiting);
 
   always_ff @(posedge clk) begin

@@ -290,6 +290,19 @@ module tapir_rob_tb;
     end
   endtask
 
+  // round-robin check of the commit grant or the translation port
+  typedef enum int {
+    FAIR_OFF,
+    FAIR_COMMIT,
+    FAIR_XLAT
+  } fair_e;
+
+  fair_e fair_check = FAIR_OFF;
+  int fair_skip = 0;
+  int unsigned fair_first = 0;
+  int unsigned fair_last = 0;
+  int fair_passed[BANKS] = '{default: 0};
+
   // translation unit model
 
   int xlat_min_latency = 1;
@@ -363,6 +376,9 @@ module tapir_rob_tb;
     req = xlat_req;
     vline = req[41:0];
     model.request(req, cycle);
+    if (fair_check == FAIR_XLAT) begin
+      fair_event(int'(req[57:55]));
+    end
     latency = $urandom_range(xlat_max_latency, xlat_min_latency);
     last = cycle + longint'(xlat_max_latency);
     fault = 1'b0;
@@ -461,13 +477,6 @@ module tapir_rob_tb;
   longint b_count = 0;
   longint presented_count = 0;
   longint present_cycles[$];
-
-  // commit fairness: presentations of other banks since each bank's last
-  bit fair_check = 1'b0;
-  int fair_skip = 0;
-  int unsigned fair_first = 0;
-  int unsigned fair_last = 0;
-  int fair_passed[BANKS] = '{default: 0};
 
   // output stage as seen at the ports
   bit out_active = 1'b0;
@@ -592,8 +601,8 @@ module tapir_rob_tb;
       end
       out_seq = model.present(axi_awid, axi_awaddr, axi_awcache, axi_awprot, axi_wdata, axi_wuser, cycle);
       present_cycles.push_back(cycle);
-      if (fair_check && out_seq >= 0) begin
-        fair_presented(model.lines[out_seq].bank);
+      if (fair_check == FAIR_COMMIT && out_seq >= 0) begin
+        fair_event(model.lines[out_seq].bank);
       end
       out_active = 1'b1;
       out_aw_done = 1'b0;
@@ -619,10 +628,12 @@ module tapir_rob_tb;
     end
   endtask
 
-  // A bank that still holds a ready line of the checked range must not be
-  // passed over by more than seven commits of other banks.
-  function automatic void fair_presented(input int bank);
+  // A bank that still waits with a line of the checked range must not be
+  // passed over by more than seven commits, or translation requests, of
+  // other banks.
+  function automatic void fair_event(input int bank);
     bit waiting[BANKS];
+    bit done;
     if (fair_skip > 0) begin
       fair_skip--;
       return;
@@ -631,7 +642,8 @@ module tapir_rob_tb;
       waiting[b] = 1'b0;
     end
     for (int unsigned seq = fair_first; seq <= fair_last; seq++) begin
-      if (!model.lines[seq].presented) begin
+      done = (fair_check == FAIR_COMMIT) ? model.lines[seq].presented : model.lines[seq].requested;
+      if (!done) begin
         waiting[model.lines[seq].bank] = 1'b1;
       end
     end
@@ -641,8 +653,8 @@ module tapir_rob_tb;
       end else if (waiting[b]) begin
         fair_passed[b]++;
         if (fair_passed[b] > BANKS - 1) begin
-          fail($sformatf("bank %0d, with a ready line, passed over by %0d commits of other banks",
-                         b, fair_passed[b]));
+          fail($sformatf("bank %0d, with a line waiting, passed over by %0d %s of other banks", b, fair_passed[b],
+                         (fair_check == FAIR_COMMIT) ? "commits" : "translation requests"));
         end
       end
     end
@@ -2493,15 +2505,40 @@ module tapir_rob_tb;
     fair_first = first;
     fair_last = first + BANKS * per_bank - 1;
     fair_skip = 16;
-    fair_check = 1'b1;
+    fair_check = FAIR_COMMIT;
     aw_ready_pct = 50;
     w_ready_pct = 50;
     aw_hold_low = 1'b0;
     w_hold_low = 1'b0;
     drain("commits behind a throttled fabric");
-    fair_check = 1'b0;
+    fair_check = FAIR_OFF;
     aw_ready_pct = 100;
     w_ready_pct = 100;
+  endtask
+
+  // Every bank fills its request slots behind a stalled translation port,
+  // which then takes a request in about half the cycles. The request in
+  // the port's output register when it opens is not counted.
+  task automatic fair_translations(input int per_bank);
+    int unsigned first;
+    avoid_hazards = 1'b1;
+    xlat_stall_until = cycle + 100000;
+    first = traffic(BANKS * per_bank, PATTERN_ROUND8);
+    avoid_hazards = 1'b0;
+    wait_link_idle();
+    wait_cycles(40);
+    foreach (fair_passed[b]) begin
+      fair_passed[b] = 0;
+    end
+    fair_first = first;
+    fair_last = first + BANKS * per_bank - 1;
+    fair_skip = 2;
+    fair_check = FAIR_XLAT;
+    xlat_ready_pct = 50;
+    xlat_stall_until = 0;
+    drain("translation requests behind a throttled port");
+    fair_check = FAIR_OFF;
+    xlat_ready_pct = 100;
   endtask
 
   task automatic run_backpressure();
@@ -2563,6 +2600,10 @@ module tapir_rob_tb;
     // round robin of the commit grant while the queue is full
     fair_commits(12);
     check_block_empty("commits behind a throttled fabric");
+
+    // round robin of the translation port while every bank waits
+    fair_translations(8);
+    check_block_empty("translation requests behind a throttled port");
   endtask
 
   // case files
