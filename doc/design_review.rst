@@ -153,3 +153,12 @@ Second review
        two free entries so that one bank can be allocated in consecutive
        cycles.
      - ``workload`` run with round robin and the pair order
+   * - S5
+     - high
+     - The trial top global route overflows at each inner bank's pin edge.
+       Each bank row stands flush with the die's north or south edge, so the
+       inner bank's 380 M5 pins on its long edges can be reached only on M6
+       over the bank, where the outer bank's bus crosses it.
+     - Every bank signal pin is on M4 along the inner edge, one per track
+       where needed. The long edges carry none.
+     - bank floorplan check ``pin sides``; top global route

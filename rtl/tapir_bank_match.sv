@@ -137,7 +137,7 @@ module tapir_bank_match #(
   logic [ENTRIES-1:0]                successor_valid_q;
   logic [ENTRIES-1:0][HASH_BITS-1:0] hash_q;
   logic [ENTRIES-1:0][BANK_BITS+ENTRY_BITS-1:0] successor_q;
-  logic [ENTRIES-1:0]                dependency_q [ENTRIES];
+  logic [ENTRIES-1:0][ENTRIES-1:0]   dependency_q;
 
   // decoded events
   logic [ENTRIES-1:0] alloc_onehot;

@@ -235,8 +235,10 @@ module tapir_bank_xlat #(
     end
   end
 
-  // Offer free entries only while the queue is empty. The top allocates in
-  // the cycle after an offer, so at most two allocations meet a busy queue.
+  // Offer free entries only while the queue is empty. The top registers an
+  // offer and allocates from it a cycle later, and it allocates to one bank
+  // in at most two consecutive cycles, so at most two allocations meet a
+  // busy queue.
   assign alloc_allowed = !queue_valid_next[0];
 
   // arbitrate the write port

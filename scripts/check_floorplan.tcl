@@ -4,7 +4,6 @@
 # synchronizer, so every flop is on a chain.
 set target_utilization 54.0
 set utilization_tolerance 1.0
-set side_band_um 30.0
 set top_layer M5
 set scan_chains 4
 set scan_enable scan_en
@@ -194,7 +193,6 @@ check "macro keep-outs" {
 }
 
 check "pin sides" {
-  set band [expr {[$die xMax] - round($side_band_um * [$block getDbUnitsPerMicron])}]
   set problems {}
   set count 0
   foreach bterm [$block getBTerms] {
@@ -210,9 +208,7 @@ check "pin sides" {
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
     set east [expr {[$box xMax] == [$die xMax] && $layer eq "M4"}]
-    set edge [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
-    set inner [expr {$edge && $layer eq "M5" && [$box xMin] >= $band}]
-    if {!$east && !$inner} {
+    if {!$east} {
       lappend problems [format "%s on %s at (%.3f %.3f)" [$bterm getName] $layer [microns [$box xMin]] [microns [$box yMin]]]
     }
   }

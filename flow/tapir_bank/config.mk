@@ -61,7 +61,11 @@ export POST_DETAIL_PLACE_TCL = flow/tapir_bank/detail_place.tcl
 export LAYER_PARASITICS_FILE = flow/tapir_bank/parasitics.tcl
 
 # Timing repair
+# The first routed bank missed setup at sign-off by 13.6 ps on input
+# paths that the flow's repair had left at +2 ps, so repair aims 20 ps
+# beyond the limit.
 export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

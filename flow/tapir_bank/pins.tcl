@@ -24,9 +24,7 @@ set pin_groups {
   {fault_valid fault_stream fault_entry fault_code fault_line}
 }
 set clock_pin clk
-set side_band 30.0
 set corner_keepout 1.0
-set strap_clearance 0.1
 set pin_length 0.2
 
 set block [ord::get_db_block]
@@ -34,8 +32,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m4 [$tech findLayer M4]
-set m5 [$tech findLayer M5]
-puts "bank pins: placing pins on the east edge (M4) and the inner $side_band um of the north and south edges (M5)"
+puts "bank pins: placing pins on the east edge (M4)"
 
 # List the bits of each group
 set ports [dict create]
@@ -67,60 +64,17 @@ if {[dict size $ports] > 0} {
   error "bank pins: ports in no group: [dict keys $ports]"
 }
 
-# Keep the edge pins off the M5 straps
-set blocked {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire getTechLayer] eq $m5} {
-        lappend blocked [list [expr {[$wire xMin] - $strap_clearance * $dbu}] [expr {[$wire xMax] + $strap_clearance * $dbu}]]
-      }
-    }
-  }
-}
-if {[llength $blocked] == 0} {
-  error "bank pins: no M5 straps found; the power grid must come first"
-}
-
-proc bank_pin_clear {x blocked} {
-  foreach span $blocked {
-    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Build the slots along one path: west to east over the inner band of the
-# south edge on M5, up the east edge on M4, then east to west over the
-# inner band of the north edge on M5
+# Build the slots up the east edge on M4, one on each track. The long
+# edges carry no pins: the banks of each row stand flush with the die's
+# north or south edge, so a pin on a long edge could only be reached from
+# M6 over the bank, where the outer bank's bus crosses (see the run record
+# "M6 capacity over the banks in the global route").
 set keepout [expr {round($corner_keepout * $dbu)}]
-set band_start [expr {[$die xMax] - round($side_band * $dbu)}]
-set band_end [expr {[$die xMax] - $keepout}]
-set columns {}
-foreach x [[$block findTrackGrid $m5] getGridX] {
-  if {$x >= $band_start && $x <= $band_end && [bank_pin_clear $x $blocked]} {
-    lappend columns $x
-  }
-}
-set rows {}
+set slots {}
 foreach y [[$block findTrackGrid $m4] getGridY] {
   if {$y >= [$die yMin] + $keepout && $y <= [$die yMax] - $keepout} {
-    lappend rows $y
+    lappend slots [list M4 [$die xMax] $y]
   }
-}
-set slots {}
-foreach x $columns {
-  lappend slots [list M5 $x [$die yMin]]
-}
-foreach y $rows {
-  lappend slots [list M4 [$die xMax] $y]
-}
-foreach x [lreverse $columns] {
-  lappend slots [list M5 $x [$die yMax]]
 }
 
 # Reserve the middle of the east edge for the clock, where the top's tree
@@ -145,11 +99,7 @@ proc bank_place_pin {name slot length dbu} {
   lassign $slot layer x y
   set x [expr {double($x) / $dbu}]
   set y [expr {double($y) / $dbu}]
-  if {$layer eq "M4"} {
-    set size [list $length 0.024]
-  } else {
-    set size [list 0.024 $length]
-  }
+  set size [list $length 0.024]
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
