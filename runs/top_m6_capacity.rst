@@ -76,12 +76,99 @@ design overflowed by 7,944 on M6 with no adjustment at all.
 
 The bank must keep its M5 obstruction, and sign-off holds the top to the
 abstract that it was built with, so the fix is in the top's global-route
-settings (``global_route.tcl``, before the global route): M6 gets a layer
-adjustment of -1, which doubles it, and region adjustments take back what
-that adds everywhere except over the banks. Over the banks M6 then keeps 7
-of its 9 tracks, and elsewhere the usual three quarters. The last gcell row
-and column under a bank are not halved, so a strip along each bank's north
-and east edges gets one more half taken back.
+settings (``global_route.tcl``, a hook before the global route). M6 gets a
+layer adjustment of -1, which doubles it, and region adjustments take back
+what that adds everywhere except over the banks. Over the banks M6 then
+keeps 8 of its 9 tracks, and elsewhere four fifths, like the other layers.
+The last gcell row and column under a bank are not halved, so a strip along
+each bank's north and east edges gets one more half taken back.
+
+The first pass of the router, before its rounds of congestion repair, gave
+on the built tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - M6 over an inner bank
+     - Overflow M2, M4, M6
+     - Total
+   * - M6 at 0 (placed top)
+     - 4 tracks
+     - 80,291, 57,400, 69,300
+     - 207,099
+   * - M6 restored, a tenth kept over the banks, a quarter elsewhere
+     - 7 tracks
+     - 28,136, 15,551, 15,833
+     - 59,578
+   * - M6 restored in full over the banks, a fifth kept elsewhere
+     - 8 tracks
+     - 8,422, 5,532, 10,354
+     - 24,326
+
+With the tracks restored, the buses use 64% to 66% of M6 across the inner
+banks on average, about the 65% that the specification budgets there.
+
+Global route on the built tree
+------------------------------
+
+The full route on the built tree, with its 30 rounds of congestion repair,
+was stopped after 15 rounds: each round took four to five minutes, and the
+overflow had stopped falling. The figures are the sum of the overflow of
+the gcells in the router's congestion reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - Total
+     - Over the west inner banks
+     - Over the east inner banks
+     - Top region
+   * - 0
+     - 23,933
+     - 9,667
+     - 10,753
+     - 2,497
+   * - 5
+     - 4,285
+     - 1,635
+     - 2,359
+     - 10
+   * - 10
+     - 3,996
+     - 1,473
+     - 2,279
+     - 0
+   * - 15
+     - 3,650
+     - 1,306
+     - 2,109
+     - 3
+
+What is left lies in one or two gcell columns at each inner bank's pin edge
+(x from 260 to 270 um in the west, 579.7 to 580.8 um in the east), where the
+horizontal capacity of a gcell is 2 to 6 and its use 6 to 8:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:cw_data\[1305\] net:cw_data\[1324\] ... net:cw_line\[310\]
+     comment: capacity:2 usage:7 overflow:5
+     bbox = (579.6900, 139.6500) - (580.2600, 140.2200)
+
+Three kinds of wire meet there: the outer bank's bus, which enters the
+inner bank on M6; the inner bank's own M4 pins, in the gcell column that the
+bank's obstruction mostly covers; and the inner bank's own M5 pins, 190 on
+each long edge over its inner 30 um, which the router reaches on M6 from the
+top region. In the last 30 um of ``u_bank2`` the first pass had 877 M6
+guides of ``u_bank0``'s bus and 862 of ``u_bank2``'s own M5 pins. With the
+inner banks' 1,520 M5 pins disconnected, the first pass overflowed by 11,375
+instead of 24,326, and by 2,087 instead of 10,354 on M6.
+
+Not run: detailed routing, which needs a route without overflow. A grid
+origin shifted by 0.4 um, to move the pin-edge gcells out of the banks,
+changed nothing: the router gave the same first pass.
 
 Rejected
 --------

@@ -1,5 +1,7 @@
 # Tapir-ROB top level
-include = "signoff/tapir_rob.limits.toml"
+# The bump feed points are generated: copy build/tapir_rob/results/asap7/tapir_rob/base/tapir_rob_bumps.toml
+# here after make top-floorplan.
+include = ["signoff/tapir_rob.limits.toml", "signoff/tapir_rob.bumps.toml"]
 design = "designs/tapir_rob.json"
 patience = 4
 

@@ -24,14 +24,20 @@ if {$stage eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
 }
 puts "clock_report: $stage, $source"
 
-# The bank's insertion delay from its slow view
+# The bank's insertion delay from its slow view: its registers arrive
+# between the shortest and the longest clock tree path after its clock pin,
+# and the middle of the two stands for them
 set view_file [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]
 set stream [open $view_file]
 set view [read $stream]
 close $stream
-if {![regexp {max_clock_tree_path;?\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $view -> bank_latency]} {
-  error "clock_report: the bank's slow view gives no max_clock_tree_path"
+foreach side {min max} {
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $side]
+  if {![regexp $pattern $view -> bank_$side]} {
+    error "clock_report: the bank's slow view gives no ${side}_clock_tree_path"
+  }
 }
+set bank_latency [expr {($bank_min + $bank_max) / 2}]
 
 # Late and early arrival of the rising edge at a pin, in ps
 proc tapir_arrival {pin} {
@@ -76,7 +82,8 @@ puts [format "clock_report: sign-off's mean arrival, clk %.1f ps slow and %.1f p
 
 # Bank clock pins: the bank's registers see the pin's arrival plus the
 # bank's insertion delay
-puts [format "clock_report: bank insertion delay %.1f ps (slow view)" $bank_latency]
+puts [format "clock_report: bank insertion delay %.1f ps (slow view, %.1f to %.1f ps)" $bank_latency \
+  $bank_min $bank_max]
 puts [format "clock_report: %-8s %9s %9s %9s" bank "pin ps" "regs ps" "vs top"]
 foreach bank {0 1 2 3 4 5 6 7} {
   lassign [tapir_arrival [get_pins u_bank$bank/clk]] late early
@@ -91,24 +98,27 @@ foreach {interface clock} {link_ clk xlat_ clk axi_ clk csr_ clk_csr} {
   set inputs [get_ports -quiet "${interface}*" -filter "direction == input"]
   set outputs [get_ports -quiet "${interface}*" -filter "direction == output"]
   set pins {}
-  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {[llength $clock_pin]} {
-      lappend pins $clock_pin
+  if {[llength $inputs]} {
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set cell [get_cells -of_objects [get_property $path endpoint]]
+      if {![string match ICG* [get_property $cell ref_name]]} {
+        lappend pins [get_pins -quiet [get_full_name $cell]/CLK]
+      }
     }
   }
-  foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
-    if {[get_property $pin is_clock]} {
-      lappend pins $pin
+  if {[llength $outputs]} {
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        lappend pins [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
+      }
     }
   }
   set offsets {}
   foreach pin [lsort -unique $pins] {
-    if {[string match u_bank* [get_full_name $pin]]} {
+    if {$pin eq "" || [string match u_bank* [get_full_name $pin]]} {
       continue
     }
     lappend offsets [expr {[lindex [tapir_arrival $pin] 0] - [dict get $means $clock]}]

@@ -1,18 +1,24 @@
 # Top global route, before
 
+# Keep a fifth of every layer for the detailed router. With a quarter, the
+# first pass overflowed by 2,944 in the top region, where the eight bank
+# buses meet the crossbar.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+
 # Give M6 its tracks back over the banks
 # The router takes half of M6's capacity over every bank, because M6 is the
 # layer above the bank's M5 obstruction and its default via is wider than
 # 0.8 of its pitch: it keeps room for vias down to pins that the bank does
-# not have there. With the quarter kept for the detailed router, the outer
-# banks' buses then see three of the nine tracks in a gcell, where they
-# need about half of the real tracks. A layer adjustment of -1 doubles M6
-# everywhere, so that the banks get their tracks back, and region
-# adjustments take back what that adds outside the banks: 0.625 of the
-# doubled capacity leaves the usual three quarters of the real tracks. Over
-# the banks, where M6 carries only straight wires, a tenth is kept. The
-# router leaves the last gcell row and column under each bank unhalved, so
-# a strip along a bank's north and east edges takes back another half.
+# not have there. The outer banks' buses, which cross the inner banks on M6,
+# then see four of the nine tracks in a gcell, and with the adjustment
+# three, where they need about two thirds of the real tracks. A layer
+# adjustment of -1 doubles M6 everywhere, so that the banks get their
+# tracks back in full, where M6 carries only straight wires. Region
+# adjustments take back what the doubling adds outside the banks: 0.6 of
+# the doubled capacity leaves four fifths of the real tracks, as on the
+# other layers. The router leaves the last gcell row and column under each
+# bank unhalved, so a strip along a bank's north and east edges takes back
+# another half.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -40,11 +46,9 @@ foreach {south north} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u
   set x0 [$south_box xMin]
   set x1 [$south_box xMax]
   if {$x0 > $previous} {
-    tapir_region "the channel west of $south" $previous $low $x0 $high 0.625
+    tapir_region "the channel west of $south" $previous $low $x0 $high 0.6
   }
-  tapir_region "the row channel of $south and $north" $x0 [$south_box yMax] $x1 [$north_box yMin] 0.625
-  tapir_region $south $x0 $low $x1 [$south_box yMax] 0.1
-  tapir_region $north $x0 [$north_box yMin] $x1 $high 0.1
+  tapir_region "the row channel of $south and $north" $x0 [$south_box yMax] $x1 [$north_box yMin] 0.6
   foreach box [list $south_box $north_box] {
     set y0 [expr {max([$box yMin], $low)}]
     set y1 [expr {min([$box yMax], $high)}]
@@ -54,5 +58,5 @@ foreach {south north} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u
   set previous $x1
 }
 if {$previous < [$die xMax] - 1} {
-  tapir_region "the channel east of u_bank6" $previous $low [expr {[$die xMax] - 1}] $high 0.625
+  tapir_region "the channel east of u_bank6" $previous $low [expr {[$die xMax] - 1}] $high 0.6
 }

@@ -5,7 +5,9 @@
 # own share of clk flops to scan_out[k]. Chain 16 shifts on clk_csr through
 # the top's clk_csr flops alone. The flops are stitched by location: the clk
 # flops of each half of the top region serve the four banks on that side,
-# in bands by height, each band walked from the end nearer its banks.
+# in bands by height. A band is walked one clock gate's flops at a time,
+# each from the end nearer its banks, because a hop between the trees of
+# two gates costs a hold buffer where the trees' arrivals differ.
 
 # Centre of an instance or a port in DBU
 proc tapir_scan_centre {object} {
@@ -41,6 +43,36 @@ proc tapir_scan_clock {iterm} {
     set iterm $next
   }
   return ""
+}
+
+# The clock gate whose output clocks a flop, or "free"
+proc tapir_scan_gate {inst} {
+  set drivers [tapir_scan_drivers [[$inst findITerm CLK] getNet]]
+  if {[llength $drivers] == 1 && [string match ICG* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+    return [[[lindex $drivers 0] getInst] getName]
+  }
+  return free
+}
+
+# Walk a band one clock gate's flops at a time, the gates in the order of
+# their flops' mean x along the walk
+proc tapir_scan_band {flops from_west strip} {
+  set gates [dict create]
+  foreach flop $flops {
+    dict lappend gates [tapir_scan_gate [lindex $flop 2]] $flop
+  }
+  set keys {}
+  dict for {gate members} $gates {
+    set mean [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 0}]] / double([llength $members])}]
+    lappend keys [list $gate $mean]
+  }
+  set keys [lsort -real [expr {$from_west ? "-increasing" : "-decreasing"}] -index 1 $keys]
+  set ::tapir_scan_groups [llength $keys]
+  set order {}
+  foreach key $keys {
+    lappend order {*}[tapir_scan_order [dict get $gates [lindex $key 0]] $from_west $strip]
+  }
+  return $order
 }
 
 # Output pins on a net
@@ -194,7 +226,7 @@ foreach side {0 1} {
         lappend loads $iterm
       }
     }
-    set order [tapir_scan_order $flops [expr {$side == 0}] $strip]
+    set order [tapir_scan_band $flops [expr {$side == 0}] $strip]
     set last [tapir_scan_link $chain $net [lrange $order 0 0]]
     foreach iterm $loads {
       $iterm disconnect
@@ -203,8 +235,8 @@ foreach side {0 1} {
     foreach iterm $loads {
       $iterm connect $last
     }
-    puts [format "scan_chains: chain %d, [[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName] then %d flops" \
-      $chain [llength $order]]
+    puts [format "scan_chains: chain %d, %s/%s then %d flops under %d clock trees" $chain \
+      [[$bank_pin getInst] getName] [[$bank_pin getMTerm] getName] [llength $order] $::tapir_scan_groups]
   }
 }
 
@@ -219,13 +251,13 @@ $out_port disconnect
 lassign [tapir_scan_centre $in_port] in_x in_y
 set head [odb::dbNet_create $block scan_chain16_in]
 tapir_scan_buffer scan_chain16_in_buffer [$in_port getNet] $head $in_x $in_y
-set order [tapir_scan_order $register_flops [expr {$in_x < $die_centre}] $strip]
+set order [tapir_scan_band $register_flops [expr {$in_x < $die_centre}] $strip]
 set last [tapir_scan_link 16 $head $order]
 set out_net [odb::dbNet_create $block scan_chain16_out]
 $out_port connect $out_net
 lassign [tapir_scan_centre $out_port] out_x out_y
 tapir_scan_buffer scan_chain16_out_buffer $last $out_net $out_x $out_y
-puts "scan_chains: chain 16, [llength $order] clk_csr flops"
+puts "scan_chains: chain 16, [llength $order] clk_csr flops under $::tapir_scan_groups clock trees"
 
 # Connect the supplies of the new buffers
 global_connect
