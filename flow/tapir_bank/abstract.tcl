@@ -33,4 +33,25 @@ if {[string match 6_* $source_odb]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner -library_name tapir_bank_$view_corner $::env(RESULTS_DIR)/tapir_bank_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tapir_bank.lef
+
+# Widen each obstruction to the bank's full height, from the west end of
+# its rows to the pin edge. The writer takes the box of the bank's shapes,
+# which leaves strips along the long edges where the top could route, and
+# which shifts with the pins and the fill of each run.
+set block [ord::get_db_block]
+set outline [format "RECT  %s 0 %s %s ;" [ord::dbu_to_microns [[$block getCoreArea] xMin]] \
+  [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
+set stream [open $::env(RESULTS_DIR)/tapir_bank.lef r]
+set text [read $stream]
+close $stream
+set start [string first "\n  OBS\n" $text]
+set end [string first "\n  END\n" $text $start]
+if {$start < 0 || $end < 0} {
+  error "bank abstract: no obstruction section in tapir_bank.lef"
+}
+set obstruction [regsub -all -line {RECT .*;} [string range $text $start $end] $outline]
+set text [string replace $text $start $end $obstruction]
+set stream [open $::env(RESULTS_DIR)/tapir_bank.lef w]
+puts -nonewline $stream $text
+close $stream
 puts "bank abstract: wrote tapir_bank_$view_corner.lib and tapir_bank.lef"
