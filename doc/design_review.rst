@@ -162,3 +162,14 @@ Second review
      - Every bank signal pin is on M4 along the inner edge, one per track
        where needed. The long edges carry none.
      - bank floorplan check ``pin sides``; top global route
+   * - S6
+     - high
+     - With every pin on the inner edge, the outer bank's 941 nets can
+       leave only by that edge. If all of them crossed the inner bank on M6,
+       they and the 24 landing tracks would take 77% of its 1,248 tracks,
+       over the 65% budget, and the fallback into the row channel (354
+       tracks on M4 and M6 for two outer banks) would no longer hold them.
+     - None needed in the route. The top's global route placed 683 to 757
+       M6 wires and 24 landing tracks over each inner bank, 56% to 62% of
+       its tracks, within the budget.
+     - top global route, M6 use over each bank (``m6_use.tcl``)

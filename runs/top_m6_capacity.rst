@@ -170,6 +170,57 @@ Not run: detailed routing, which needs a route without overflow. A grid
 origin shifted by 0.4 um, to move the pin-edge gcells out of the banks,
 changed nothing: the router gave the same first pass.
 
+Bank pins on the inner edge
+---------------------------
+
+The bank was run again with every pin on M4 along its inner edge (see "Bank
+with its pins on the inner edge"), and the top placed and built its tree on
+that abstract. The global route then overflowed by 1,118 after ten rounds,
+1,093 of it on M6 and all of it in two gcell columns: the one that holds the
+east inner banks' pin edge (x 579.69 to 580.26 um) and the last column
+under the west inner banks (x 269.61 to 270.18 um). Each of those gcells
+had two M6 tracks of nine for the outer bus. The router halves them as part
+of the bank, and the region adjustments reduced them again, because a
+region takes in every gcell that it touches: the top region's 0.6 reached
+into the east banks' first column, and the 0.6 um strip that takes back a
+half along a bank's east edge covered two columns, of which only the last is
+unhalved.
+
+The regions now stop one gcell short of each bank edge, and the edge strips
+are 0.05 um wide, so that they touch only the gcell that holds the edge.
+First passes of the router on the built tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Regions
+     - M6 overflow, first pass
+     - At the east pin edges
+     - At the west pin edges
+   * - As before
+     - 1,336
+     - 889
+     - 369
+   * - Regions one gcell short of the banks
+     - 364
+     - 0
+     - 361
+   * - And edge strips of 0.05 um
+     - 15
+     - 0
+     - 0
+
+With both changes the full global route ended without overflow after two
+rounds (M6 38.3%, M4 58.2%), and the M6 use across the inner banks was 56% to
+62% of the tracks with the landing rows, within the 65% budget:
+
+.. code-block:: text
+
+   m6_use: u_bank2    1252      743       24     61.3    265.1     60.9   within
+   m6_use: u_bank3    1252      696       24     57.5    141.9     57.5   within
+   m6_use: u_bank4    1252      757       24     62.4    584.8     62.2   within
+   m6_use: u_bank5    1252      683       24     56.5    584.8     56.4   within
+
 Rejected
 --------
 

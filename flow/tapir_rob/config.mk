@@ -90,6 +90,10 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/tapir_rob/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/tapir_rob/global_route.tcl
 
+# The route goes on to the detailed router with whatever overflow the
+# repair rounds leave, and the run record gives it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Final
 # The report extracts parasitics and writes the SPEF. The GDS holds the
 # bank's own layout, from the bank flow, in each of the eight copies. The

@@ -17,8 +17,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # adjustments take back what the doubling adds outside the banks: 0.6 of
 # the doubled capacity leaves four fifths of the real tracks, as on the
 # other layers. The router leaves the last gcell row and column under each
-# bank unhalved, so a strip along a bank's north and east edges takes back
-# another half.
+# bank unhalved, so a thin strip along a bank's north and east edges takes
+# back another half there. Every region stops one gcell short of a bank
+# edge, and the edge strips touch only the gcells that hold the edge: a
+# gcell that is both halved and reduced kept two M6 tracks of nine, and at
+# the inner banks' pin edges the outer buses overflowed it by 1,100.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -40,23 +43,24 @@ set low [expr {[$die yMin] + 1}]
 set high [expr {[$die yMax] - 1}]
 set previous [expr {[$die xMin] + 1}]
 set strip [ord::microns_to_dbu 0.6]
+set edge [ord::microns_to_dbu 0.05]
 foreach {south north} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7} {
   set south_box [[$block findInst $south] getBBox]
   set north_box [[$block findInst $north] getBBox]
   set x0 [$south_box xMin]
   set x1 [$south_box xMax]
   if {$x0 > $previous} {
-    tapir_region "the channel west of $south" $previous $low $x0 $high 0.6
+    tapir_region "the channel west of $south" [expr {$previous + $strip}] $low [expr {$x0 - $strip}] $high 0.6
   }
-  tapir_region "the row channel of $south and $north" $x0 [$south_box yMax] $x1 [$north_box yMin] 0.6
+  tapir_region "the row channel of $south and $north" $x0 [expr {[$south_box yMax] + $strip}] $x1 [expr {[$north_box yMin] - $strip}] 0.6
   foreach box [list $south_box $north_box] {
     set y0 [expr {max([$box yMin], $low)}]
     set y1 [expr {min([$box yMax], $high)}]
-    tapir_region "the north edge" $x0 [expr {$y1 - $strip}] $x1 $y1 0.5
-    tapir_region "the east edge" [expr {$x1 - $strip}] $y0 $x1 $y1 0.5
+    tapir_region "the north edge" $x0 [expr {$y1 - $edge}] $x1 $y1 0.5
+    tapir_region "the east edge" [expr {$x1 - $edge}] $y0 $x1 $y1 0.5
   }
   set previous $x1
 }
 if {$previous < [$die xMax] - 1} {
-  tapir_region "the channel east of u_bank6" $previous $low [expr {[$die xMax] - 1}] $high 0.6
+  tapir_region "the channel east of u_bank6" [expr {$previous + $strip}] $low [expr {[$die xMax] - 1}] $high 0.6
 }
