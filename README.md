@@ -45,44 +45,49 @@ failing on a bad input.
 
 ## Targets against results
 
-Bank figures come from the full sign-off run of the routed bank at commit
-d4aa4dd (`runs/bank_route.rst`, `runs/signoff.csv`). Testbench, coverage
-and mutant figures of the top come from a CI dry run of `.ci/run` at commit
-446ce9b, which has the top's timing changes, and the top's timing from its
-placement run with those changes (`runs/top_rtl_timing.rst`). Figures on SRAM paths rest on the kit's typical-only
-SRAM views and are estimates. Nothing is signed off yet.
+Bank figures come from the full sign-off run of the routed bank of commit
+81cabf2 (`runs/bank_inner_pins.rst`, `runs/signoff.csv`), verdict OPEN with
+25 checks passed. Top figures come from the top's global route on that
+bank's views at commit 8650b26 (`runs/top_m6_capacity.rst`), and its
+testbench, coverage and mutant figures from the CI dry run of `.ci/run` at
+commit 6db3a7d. The top has no routed layout yet, so nothing of the top is
+signed off. Figures on SRAM paths rest on the kit's typical-only SRAM views
+and are estimates.
 
 | Target (the specification's) | Measured | Where | State |
 |---|---|---|---|
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
-| commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency`, `make check-targets` | met on RTL and on the bank's netlists |
-| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: -13.6 ps on 5 endpoints; top placed: -14.4 ps on 1 endpoint (ideal clock) | sign-off `slack`; top placement | open |
-| hold at FF | bank routed: +11.9 ps | sign-off `slack` | bank met; top not routed |
-| partition utilization 54% | 54.1% placed; 59.5% routed, after 4,648 hold buffers | `make check-targets` | met at placement |
-| bank cells about 24,000 | 23,051 synthesized, 28,494 routed (ENTRIES = 26) | sign-off `size` | met |
-| top's own cells about 16,000 (ceiling 32,000) | 50,833 synthesized with the timing changes | top synthesis | over the estimate; see Status |
-| SLVT at most 35% of cells | bank 0.3%; top 9.4% placed | `make check-targets` | met so far |
+| commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency` | met on RTL and on the bank's netlists |
+| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +10.1 ps; top after global route: +16.6 ps (flow estimate) | sign-off `slack`; top flow | bank met; top open |
+| hold at FF | bank routed: +11.8 ps; top after global route: -1.6 ps on 20 endpoints (flow estimate) | sign-off `slack`; top flow | bank met; top open |
+| partition utilization 54% | 54.0% placed; 59.2% routed | `check_targets.py` | met at placement |
+| bank cells about 24,000 | 23,022 synthesized, 28,454 routed (ENTRIES = 26) | sign-off `size` | met |
+| top's own cells about 16,000 (ceiling 32,000) | 50,859 synthesized | top synthesis | over; see Status |
+| SLVT at most 35% of cells | bank 0.6% | `check_targets.py` | bank met; top final open |
 | channels at most 10 um | 9.960 and 9.912 um between columns, 9.720 um between rows | `make check-targets` | met at placement |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 36.7% on VDD at the register file, fed at the top's landing points; 1.1% average | sign-off `ir` | open |
-| flat timing at SS and FF on extracted parasitics | script ready, top not routed | `make flat-timing` | open |
-| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top placed: 17 chains stitched | `make scan-shift` | bank met; top final open |
-| coverage 90% of lines and branches | bank 100% and 98.9%; top 100% and 100% | sign-off `coverage` | met |
-| mutants: 85% of 30, 70% of 20 in control | bank 90% and 85%; top 80% and 90% | sign-off `mutants` | top open |
+| clock slew at TT, 60 ps at most | bank 69.4 ps at 2 of 4,467 pins | sign-off `clocks` | open |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 37.2% on VDD at the register file, fed at the top's landing points | sign-off `ir` | open |
+| flat timing at SS and FF on extracted parasitics | top not routed | `make flat-timing` | open |
+| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains stitched in the flow | `make scan-shift` | bank met; top final open |
+| coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
+| mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 83% and 95% | sign-off `mutants` | top open |
 
 ## Status
 
-RTL freeze: the bank RTL is frozen at the routed layout (commit a818e1e,
-`ENTRIES` = 26). The top RTL takes its last timing changes in this pass
-(registered free-entry offers, staged waiting-line selects, per-side copies
-of the bank-facing registers and resets); its freeze waits for a routed
-top.
+RTL freeze: the bank RTL is frozen at the routed layout of commit 81cabf2
+(`ENTRIES` = 26); its last change named the dependency matrix by rows for
+sign-off's `rtl` check. The top RTL's last changes are the registered
+free-entry offers, the staged bus selects, the per-side copies of the
+bank-facing registers and resets, and the AW and W queue's landing
+register (commit 0169fbc). Its freeze waits for a routed top.
 
 The outline: the bank is 130.344 x 80.184 um, sized for 54% utilization of
-the placed bank (`runs/bank_outline.rst`, `runs/bank_placement.rst`). The
-die follows from the floorplan rules (a 5:1 strip, two rows of two bank
-columns on each side, channels of at most 10 um, the top region over the
-middle third), derived in `runs/top_strip_outline.rst`.
+the placed bank (`runs/bank_outline.rst`, `runs/bank_placement.rst`), with
+every pin on M4 along its inner edge. The die follows from the floorplan
+rules (a 5:1 strip, two rows of two bank columns on each side, channels of
+at most 10 um, the top region over the middle third), derived in
+`runs/top_strip_outline.rst`.
 
 Closed:
 
@@ -91,37 +96,35 @@ Closed:
 - the RTL of every unit at full size; the testbench with its reference
   model, all runs passing on RTL and on the bank's synthesized and final
   netlists;
-- the bank from synthesis to GDS: clock tree with the SRAMs on the register
-  tree, routing with no violation and no antenna violation, GDS, views for
-  the top at the typical, slow and fast corners, each written in a session
-  of its own from constraints without drivers;
-- the bank's full sign-off run: 23 checks pass, among them gatesim, equiv,
-  routing, drc, lvs, crossings, clocks, electrical, coverage and mutants;
+- the bank from synthesis to GDS with no routing violation and no antenna
+  violation, and its views for the top at the typical, slow and fast
+  corners, each written in a session of its own from constraints without
+  drivers;
+- the bank's full sign-off: 25 checks pass, among them slack, rtl, equiv,
+  gatesim, routing, drc, lvs, crossings, electrical, coverage and mutants;
+- the bank's scan shift through its four chains and its netlist four-state
+  run (`scan_shift.py`, `xcheck_netlist.py`);
 - the project's own checks, each seen to fail on a bad input;
-- coverage in CI on both levels.
+- coverage in CI on both levels;
+- the top through global route without overflow, on the bank's final
+  views.
 
 Open (each stands in `signoff/pending` or below):
 
-- bank setup: -13.6 ps at SS on 5 endpoints from `xrsp_entry`; the
-  scripted timing ECO (`make bank-eco`) fixes it on the flow's estimate,
-  but its incremental detailed route did not converge;
-- bank IR drop: 36.7% on VDD at the register file with the bank fed only at
-  the top's landing rows; the SRAMs need denser M5 straps and the top
-  closer landing rows;
-- bank `rtl` check: synthesis names the 26 x 26 dependency matrix as two
-  words, so 31 register names do not line up with the RTL's rows; equiv
-  passes;
-- the top: its flow has reached the clock tree; routing, GDS, the full
-  sign-off, flat timing, the top's scan shift on its final netlist and its
-  IR drop have not been run;
-- the top's mutant score is 80% against the bar of 85%;
-- the top's own cell count (50,833) is three times the estimate of 16,000
+- the top: its detailed route was started and has not finished, so GDS,
+  the full sign-off, flat timing, the top's scan shift on its final netlist
+  and its IR drop have not been run;
+- bank IR drop: 37.2% on VDD at the register file with the bank fed only
+  at the top's landing rows; `runs/bank_ir.rst` finds what meets 0.5% (both
+  rails on every landing row, M5 straps over every SRAM, two more landing
+  rows over the register file) at 84 M6 tracks over each bank;
+- bank clock slew at the typical corner: 69.4 ps at two sinks of one leaf;
+- the top's mutant score is 83% against the bar of 85%; the survivors need
+  a bit-position field in INJECT;
+- the top's own cell count (50,859) is three times the estimate of 16,000
   and above the limits' planned size of 32,000 cells, because of the AW and
   W queue, the waiting lines and the per-bank registers that the plan's
-  review added; sign-off's size check has not been run on it;
-- the bank's detailed routing took 1 hour 45 minutes on 8 threads, most of
-  it on M2; the next full run should move demand to M4 and M5 by layer
-  adjustments.
+  review added; sign-off's size check has not been run on it.
 
 ## Layout of the repository
 
