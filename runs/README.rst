@@ -137,3 +137,66 @@ records beside this file describe the runs that decided something.
      - not run
      - 50,833 cells synthesized
      - Top placement after the RTL timing changes
+   * - top, 5:1 outline, placed bank's views, scan
+     - global placement and repair
+     - -75.7
+     - -1,367
+     - -31.1 (ideal clocks)
+     - 
+     - not run
+     - 
+     - Top placement with the scan chains
+   * - top, 5:1 outline, routed bank's views
+     - clock tree and repair
+     - -1.5
+     - -1.9
+     - +7.2
+     - 
+     - not run
+     - 11,074 um2 (70,887 cells)
+     - Top clock tree
+   * - top, 5:1 outline, routed bank's views
+     - global route (stopped after 15 of 30 rounds)
+     - 
+     - 
+     - 
+     - 3,650
+     - not run
+     - 
+     - M6 capacity over the banks in the global route
+   * - bank, pins on the inner edge
+     - GDS and sign-off
+     - +10.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 5,714 um2 with SRAMs (59.2%)
+     - Bank with its pins on the inner edge
+   * - top, bank pins on the inner edge
+     - global placement and repair
+     - +104.0
+     - 0
+     - -38.9 (ideal clocks)
+     - 
+     - not run
+     - 50,859 cells synthesized
+     - Top route on the bank with inner-edge pins
+   * - top, bank pins on the inner edge
+     - clock tree and repair
+     - +34.1
+     - 0
+     - -1.5
+     - 
+     - not run
+     - 
+     - Top route on the bank with inner-edge pins
+   * - top, bank pins on the inner edge
+     - global route and repair
+     - +16.6
+     - 0
+     - -1.6
+     - 0
+     - not run
+     - 
+     - M6 capacity over the banks in the global route
