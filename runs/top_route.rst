@@ -64,9 +64,29 @@ hold buffers and one for setup.
 Detailed route
 --------------
 
-The detailed route started on 10 threads, with the bank's rerun on 5 beside
-it. Its first iteration went slowly: after 50 minutes it had covered 60% of
-the die with 32,261 violations pending, most of them in the top region,
-where the eight bank buses meet the crossbar. It had not finished when
-this record was written, so the top has no GDS, and the top's sign-off,
-flat timing, scan shift on the final netlist and IR drop have not been run.
+The detailed route ran on 10 threads, with the bank's rerun on 5 beside
+it, and was stopped after 2 hours 35 minutes, since it could not end
+within the working session. Its first iteration took about 90 minutes and
+the second had covered 60% of the die after an hour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations at its end
+   * - 0
+     - about 90 min
+     - 51,854
+   * - 1 (stopped at 60%)
+     - over 60 min
+     - 31,433 so far
+
+The bank, with a third as many cells and no bus through it, started at
+10,741 and took five iterations. Most of the top's violations are expected
+in the top region, where the eight bank buses of 941 wires each meet the
+crossbar, but the router writes its markers only at the end, so where they
+lie was not seen. The next run needs the route's markers after the first
+iteration (``-drc_report_iter_step``) to find the cause before it is run
+again, and more threads. The top has no GDS, and the top's sign-off, flat
+timing, scan shift on the final netlist and IR drop have not been run.
