@@ -153,9 +153,11 @@ Bank interface
 ~~~~~~~~~~~~~~
 
 Every bank input is driven by a register in the top, and every bank output
-leaves a register in the bank, except where the table says otherwise. The
-budgets for these ports are derived in the floorplan section. Entry numbers
-are 5 bits wide. Pulses last one cycle.
+leaves a register in the bank, except where the table says otherwise. An
+input arrives at most 450 ps and at least 25 ps after the mean clock arrival
+at the bank registers, and an output leaves 750 ps for the top's wires and
+crossbar. The bank's constraints derive these budgets. Entry numbers are 5
+bits wide. Pulses last one cycle.
 
 .. list-table:: Inputs from the top
    :header-rows: 1

@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-groute-trial top-cts top-groute top-route \
-	top-final top-figure top-ci top-ci-netlist
+	top-final top-figure top-ci top-ci-netlist top-route-probe
 
 # Synthesis with the bank as a black box. It needs no bank view, so CI can
 # run it before the bank is hardened.
@@ -141,6 +141,14 @@ $(TOP_GROUTE_STAMP): $(TOP_CTS_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/report_timing.tcl RUN_LOG_NAME_STEM=5_1_timing \
 		TIMING_STAGE=5_1_grt
 	touch $@
+
+# Probe of the detailed route: its first iterations alone, with the
+# markers summed up by type, layer and area, to find where a route that
+# does not converge spends its time
+top-route-probe: $(TOP_GROUTE_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/route_probe.tcl RUN_LOG_NAME_STEM=5_2_route_probe
+	python3 scripts/drc_summary.py $(TOP_REPORTS)/5_route_probe_drc.rpt \
+	  --banks $(TOP_REPORTS)/5_route_probe_banks.txt | tee $(TOP_REPORTS)/5_route_probe_summary.txt
 
 # Detailed route with antenna repair, then fill
 top-route: $(TOP_ROUTE_STAMP)

@@ -200,3 +200,21 @@ records beside this file describe the runs that decided something.
      - not run
      - 
      - M6 capacity over the banks in the global route
+   * - bank, leaves of 20 within 30 um
+     - sign-off (clocks and slack)
+     - -24.8
+     - 
+     - +11.4
+     - 0
+     - 0
+     - 
+     - Bank clock tree with smaller leaf clusters
+   * - bank, own clustering, rebuilt
+     - full sign-off
+     - +10.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 
+     - Bank clock tree with smaller leaf clusters

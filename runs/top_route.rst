@@ -90,3 +90,19 @@ lie was not seen. The next run needs the route's markers after the first
 iteration (``-drc_report_iter_step``) to find the cause before it is run
 again, and more threads. The top has no GDS, and the top's sign-off, flat
 timing, scan shift on the final netlist and IR drop have not been run.
+
+Top clock tree on the placed bank's views
+-----------------------------------------
+
+A later run started the top again from synthesis while the bank was being
+routed, on timing views written from the placed bank (ideal clocks). Those
+views give the bank's clock pin a tree path of 0 to 366 ps where the routed
+bank's give 201 to 295 ps. The tree builder inserted 2,392 delay buffers
+for the banks, the balancing step 1,812 more, and the top's register groups
+came out at about 6.1 ns of insertion, with clk_csr 5.6 ns early. The run
+was stopped after the tree. A top tree needs the routed bank's views, or at
+least those of a bank with its own tree.
+
+``make top-route-probe`` runs the detailed router for its first iteration
+alone on the global route's database and sums up its markers by type,
+layer and area (``scripts/drc_summary.py``). It has not yet run on the top.

@@ -80,11 +80,6 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BANK_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# Leaves of up to 20 registers within 30 um. The tree builder's own choice,
-# 30 within 50 um, left a leaf whose far sinks saw 69 ps of slew at the
-# typical corner, over the specification's 60 ps.
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/tapir_bank/cts_pre.tcl
 export POST_CTS_TCL = flow/tapir_bank/cts_post.tcl

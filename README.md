@@ -47,7 +47,9 @@ failing on a bad input.
 
 Bank figures come from the full sign-off run of the routed bank of commit
 81cabf2 (`runs/bank_inner_pins.rst`, `runs/signoff.csv`), verdict OPEN with
-25 checks passed. Top figures come from the top's global route on that
+25 checks passed. The bank rebuilt from a clean build folder at this
+README's commit gave the same figures to the last digit, OPEN with 26
+passed (`runs/bank_cts_cluster.rst`). Top figures come from the top's global route on that
 bank's views at commit 8650b26 (`runs/top_m6_capacity.rst`), and its
 testbench, coverage and mutant figures from the CI dry run of `.ci/run` at
 commit 6db3a7d. The top has no routed layout yet, so nothing of the top is
@@ -111,14 +113,21 @@ Closed:
 
 Open (each stands in `signoff/pending` or below):
 
-- the top: its detailed route was started and has not finished, so GDS,
-  the full sign-off, flat timing, the top's scan shift on its final netlist
-  and its IR drop have not been run;
+- the top: its detailed route had 51,854 violations after its first
+  iteration (about 90 minutes) and was stopped, so GDS, the full sign-off,
+  flat timing, the top's scan shift on its final netlist and its IR drop
+  have not been run. `make top-route-probe` writes the first iteration's
+  markers by type, layer and area, and has not yet run on the top;
+- an INJECT written while the core reset alone is asserted is lost: the
+  top's pulse to the bank is reset only by the register-domain reset, and
+  the bank in reset ignores it (found by reading the RTL, not simulated);
 - bank IR drop: 37.2% on VDD at the register file with the bank fed only
   at the top's landing rows; `runs/bank_ir.rst` finds what meets 0.5% (both
   rails on every landing row, M5 straps over every SRAM, two more landing
   rows over the register file) at 84 M6 tracks over each bank;
 - bank clock slew at the typical corner: 69.4 ps at two sinks of one leaf;
+  smaller leaf clusters reached 60.1 ps at three sinks but failed setup by
+  24.8 ps (`runs/bank_cts_cluster.rst`);
 - the top's mutant score is 83% against the bar of 85%; the survivors need
   a bit-position field in INJECT;
 - the top's own cell count (50,859) is three times the estimate of 16,000
