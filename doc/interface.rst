@@ -514,6 +514,14 @@ answered. While ingress is closed, every translation response and B response
 is counted and dropped. Later responses that carry the old epoch are dropped
 too. The register interface keeps working during and after a core reset.
 
+An ``INJECT`` write accepted while ``rst_n`` is low is kept. It arms the chosen
+bank when the core reset ends, for the first line written into that bank
+afterwards, and ``STATUS[23:16]`` shows the bank armed from the write response
+on. A later ``INJECT`` to the same bank during the reset replaces it, so mode 0
+cancels it. An ``INJECT`` whose write response arrived before ``rst_n`` fell
+is discarded with the rest of the armed injection. For a write between the
+two, either outcome can occur.
+
 A register-domain reset alone makes the AXI4-Lite slave idle, clears
 ``IRQ_ENABLE`` and disarms error injection. It leaves the buffered writes, the
 held streams, the fault records and the counters as they are. An access

@@ -398,3 +398,13 @@ handshake. The register-domain reset has one wrapper on ``clk_csr`` and one on
 The banks take the core reset through one more register for each side of
 the die, so that no register drives bank pins on both sides. A bank
 therefore enters and leaves reset one cycle after the top's core-side logic.
+
+The injection requests in ``tapir_csr`` are configuration, so only the
+register-domain reset clears them. A bank in reset ignores
+``inject_valid``. A request that reaches the core side while the core reset
+is asserted is therefore held for its bank, and its pulse is on the bank's
+pins in the bank's first cycle out of reset, one cycle after the core-side
+logic has left it. The held request counts as armed in ``STATUS`` until the
+bank's own ``inject_armed`` has reached the status register, two cycles
+after the pulse, so the bit does not drop in between. A register-domain
+reset clears the held requests.

@@ -287,13 +287,26 @@ module tapir_csr
 
   // The register-domain reset disarms injection in every bank by sending
   // mode 0 to all of them for as long as the reset lasts.
+  // An injection requested during a core reset is held and sent in the
+  // first cycle out of reset. The banks leave reset one cycle after this
+  // logic, so the pulse reaches them out of reset.
+  logic [BANKS-1:0] inject_pending_q;
+  logic [BANKS-1:0] inject_resend_q;
+  logic [BANKS-1:0] inject_resent_q;
+
   always_ff @(posedge clk) begin
     if (!config_rst_n) begin
       inject_valid <= '1;
       inject_mode <= '0;
       inject_word <= '0;
+      inject_pending_q <= '0;
+      inject_resend_q <= '0;
+      inject_resent_q <= '0;
     end else begin
-      inject_valid <= inject_load;
+      inject_valid <= (inject_load | inject_pending_q) & {BANKS{core_rst_n}};
+      inject_pending_q <= (inject_load | inject_pending_q) & {BANKS{!core_rst_n}};
+      inject_resend_q <= inject_pending_q & {BANKS{core_rst_n}};
+      inject_resent_q <= inject_resend_q;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (inject_load[bank]) begin
           inject_mode[bank] <= inject_mode_q;
@@ -302,6 +315,21 @@ module tapir_csr
       end
     end
   end
+
+  // show a held injection as armed
+  // A held request counts as armed until the bank's own flag reaches the
+  // status copy, two cycles after the pulse, so STATUS never drops between.
+  logic [BANKS-1:0] inject_held;
+  logic [BANKS-1:0] armed_status;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      inject_held[bank] = (inject_pending_q[bank] || inject_resend_q[bank] || inject_resent_q[bank])
+                          && (inject_mode[bank] != 2'd0);
+    end
+  end
+
+  assign armed_status = inject_armed_q | inject_held;
 
   // copy the fault record of the bank being read, on clk
   // Each side of the die has its own copy, chosen from its four banks by a
@@ -376,7 +404,7 @@ module tapir_csr
       case (read_address_q)
         ADDRESS_ID: read_data = BLOCK_ID;
         ADDRESS_CONFIG: read_data = {16'b0, 8'(BANKS), 8'(ENTRIES)};
-        ADDRESS_STATUS: read_data = {8'b0, inject_armed_q, 7'b0, ingress_open_q, fault_valid_q};
+        ADDRESS_STATUS: read_data = {8'b0, armed_status, 7'b0, ingress_open_q, fault_valid_q};
         ADDRESS_IRQ_ENABLE: read_data = {24'b0, irq_enable_q};
         ADDRESS_LINES_IN: read_data = lines_in_q;
         ADDRESS_LINES_OUT: read_data = lines_out_q;

@@ -2077,6 +2077,7 @@ module tapir_rob_tb;
     logic [7:0] stream;
     int unsigned seq;
     int got;
+    int inject_banks[4] = '{1, 3, 5, 6};
     set_short_latencies();
 
     // idle reset: register access during it, a line in the first cycle after
@@ -2177,6 +2178,46 @@ module tapir_rob_tb;
     release_held_b(cycle + 2);
     check_block_empty("old write to a line rewritten after the reset");
     write_irq_enable(8'h00);
+
+    // injection armed before a core reset, and written during one
+    // Bank 1 is armed before the reset, which disarms it. Banks 3 and 6
+    // are armed while the reset is asserted, and bank 5 is armed and then
+    // disarmed. Each takes effect on the bank's first line after the reset.
+    csr_write(REG_INJECT, {23'b0, 1'b0, 2'b0, 2'd2, 1'b0, 3'd1});
+    model.arm_injection(1, 2, 0);
+    csr_expect(REG_STATUS, 32'h0002_0100, "STATUS with injection armed in bank 1 before the core reset");
+    fork
+      pulse_core_reset(160, rise);
+      begin
+        wait_cycles(6);
+        csr_write(REG_INJECT, {23'b0, 1'b1, 2'b0, 2'd1, 1'b0, 3'd3});
+        model.arm_injection(3, 1, 1);
+        csr_write(REG_INJECT, {23'b0, 1'b0, 2'b0, 2'd3, 1'b0, 3'd6});
+        model.arm_injection(6, 3, 0);
+        csr_write(REG_INJECT, {23'b0, 1'b0, 2'b0, 2'd2, 1'b0, 3'd5});
+        csr_write(REG_INJECT, {23'b0, 1'b0, 2'b0, 2'd0, 1'b0, 3'd5});
+        model.arm_injection(5, 0, 0);
+        csr_read(REG_STATUS, value);
+        if (!core_in_reset) begin
+          fail("core reset ended before STATUS was read during it");
+        end else if (value[23:16] != model.armed_mask() || value[8:0] != 9'h0) begin
+          fail($sformatf("STATUS reads %08h after INJECT writes during a core reset, expected %08h", value,
+                         {8'b0, model.armed_mask(), 16'b0}));
+        end
+        progress($sformatf("STATUS %08h after INJECT writes during the core reset", value));
+      end
+    join
+    csr_read(REG_STATUS, value);
+    if (value[23:16] != model.armed_mask()) begin
+      fail($sformatf("STATUS reads %08h after the core reset, expected injection armed in %02h", value,
+                     model.armed_mask()));
+    end
+    foreach (inject_banks[i]) begin
+      stream = bank_stream(inject_banks[i], $urandom_range(31, 0));
+      offer(stream, next_vline(stream));
+      offer(stream, next_vline(stream));
+    end
+    check_block_empty("injection written during a core reset");
   endtask
 
   task automatic run_csr_reset();

@@ -82,7 +82,9 @@ RTL freeze: the bank RTL is frozen at the routed layout of commit 81cabf2
 sign-off's `rtl` check. The top RTL's last changes are the registered
 free-entry offers, the staged bus selects, the per-side copies of the
 bank-facing registers and resets, and the AW and W queue's landing
-register (commit 0169fbc). Its freeze waits for a routed top.
+register (commit 0169fbc), and since then an injection request written
+during a core reset is held until its bank leaves the reset. Its freeze
+waits for a routed top.
 
 The outline: the bank is 130.344 x 80.184 um, sized for 54% utilization of
 the placed bank (`runs/bank_outline.rst`, `runs/bank_placement.rst`), with
@@ -118,9 +120,6 @@ Open (each stands in `signoff/pending` or below):
   flat timing, the top's scan shift on its final netlist and its IR drop
   have not been run. `make top-route-probe` writes the first iteration's
   markers by type, layer and area, and has not yet run on the top;
-- an INJECT written while the core reset alone is asserted is lost: the
-  top's pulse to the bank is reset only by the register-domain reset, and
-  the bank in reset ignores it (found by reading the RTL, not simulated);
 - bank IR drop: 37.2% on VDD at the register file with the bank fed only
   at the top's landing rows; `runs/bank_ir.rst` finds what meets 0.5% (both
   rails on every landing row, M5 straps over every SRAM, two more landing
