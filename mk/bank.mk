@@ -38,7 +38,7 @@ BANK_HASH_CTS := $(call bank_hash,$(BANK_HASH_PLACE),flow/tapir_bank/cts_pre.tcl
 	flow/common/sram_clock.tcl)
 BANK_HASH_FINAL := $(call bank_hash,$(BANK_HASH_CTS),/dev/null)
 BANK_HASH_ECO := $(call bank_hash,$(BANK_HASH_FINAL),flow/tapir_bank/eco.tcl)
-BANK_HASH_VIEWS := $(call bank_hash,$(BANK_HASH_FINAL),flow/tapir_bank/abstract.tcl)
+BANK_HASH_VIEWS := $(call bank_hash,$(BANK_HASH_ECO),flow/tapir_bank/abstract.tcl)
 
 BANK_SYNTH_STAMP = $(BANK_STAMPS)/synth.$(BANK_HASH_SYNTH)
 BANK_PLACE_STAMP = $(BANK_STAMPS)/place.$(BANK_HASH_PLACE)
@@ -80,23 +80,26 @@ $(BANK_FINAL_STAMP): $(BANK_CTS_STAMP)
 	$(BANK_ORFS) do-route
 	$(BANK_ORFS) do-finish
 	$(BANK_ORFS) do-gds
+	for kind in odb sdc spef v gds; do cp $(BANK_RESULTS)/6_final.$$kind $(BANK_RESULTS)/6_route.$$kind; done
 	touch $@
 
-# Timing ECO on the routed bank, into the flow variant eco: setup repair on
-# the extracted wires, the touched nets routed again, then the flow's final
-# report and GDS. Its detailed route does not converge yet, so the views and
-# sign-off still take the base layout.
+# Timing ECO on the routed bank, in the flow variant eco: setup repair on
+# the extracted wires with every other cell locked, the touched nets routed
+# again, then the flow's final report and GDS. Its results replace the
+# base 6_final files, which the views, the top and sign-off read. It
+# always starts from the routed bank's own copy, 6_route.
 bank-eco: $(BANK_ECO_STAMP)
 $(BANK_ECO_STAMP): $(BANK_FINAL_STAMP)
-	rm -f $(BANK_STAMPS)/eco.*
-	mkdir -p $(BANK_ECO_RESULTS)
-	cp $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_eco_start.odb
-	cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_eco_start.sdc
-	cp $(BANK_RESULTS)/6_final.spef $(BANK_ECO_RESULTS)/6_eco_start.spef
+	rm -f $(BANK_STAMPS)/eco.* $(BANK_STAMPS)/views.*
+	rm -rf $(BANK_ECO_RESULTS) && mkdir -p $(BANK_ECO_RESULTS)
+	cp $(BANK_RESULTS)/6_route.odb $(BANK_ECO_RESULTS)/6_eco_start.odb
+	cp $(BANK_RESULTS)/6_route.sdc $(BANK_ECO_RESULTS)/6_eco_start.sdc
+	cp $(BANK_RESULTS)/6_route.spef $(BANK_ECO_RESULTS)/6_eco_start.spef
 	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/tapir_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ORFS) FLOW_VARIANT=eco do-6_report
 	$(BANK_ORFS) FLOW_VARIANT=eco do-gds
+	for kind in odb sdc spef v gds; do cp $(BANK_ECO_RESULTS)/6_final.$$kind $(BANK_RESULTS)/6_final.$$kind; done
 	touch $@
 
 # Views for the top, each corner in a session of its own: with several
@@ -104,7 +107,7 @@ $(BANK_ECO_STAMP): $(BANK_FINAL_STAMP)
 # them from the views folder.
 bank-views: $(BANK_VIEWS_STAMP)
 bank-abstract: bank-views
-$(BANK_VIEWS_STAMP): $(BANK_FINAL_STAMP)
+$(BANK_VIEWS_STAMP): $(BANK_ECO_STAMP)
 	rm -f $(BANK_STAMPS)/views.*
 	for corner in typ slow fast; do \
 	  $(BANK_ORFS) run RUN_SCRIPT=flow/tapir_bank/abstract.tcl CORNERS=$$corner \

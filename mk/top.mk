@@ -44,6 +44,8 @@ top-ci-netlist:
 	@echo $(TOP_RESULTS)/1_2_yosys.v
 
 # Layout stages by content
+# The bank's views and GDS enter the hashes once the bank flow has written
+# them; before that the layout stages cannot run, since the flow reads them.
 # Each stage leaves a stamp named by a hash of its inputs' content and of
 # the stage before, so a changed script or view redoes its own stage and
 # those after it, and a fresh checkout redoes nothing that it has. The
@@ -57,19 +59,19 @@ top_before = $(shell awk '/^\# Floorplan$$/ {exit} {print}' flow/tapir_rob/confi
 
 TOP_HASH_SYNTH := $(call top_hash,synth $(top_before),$(TOP_RTL) flow/tapir_rob/canonicalize.tcl \
 	flow/tapir_rob/flow.sdc flow/tapir_rob/cell_count.tcl $(wildcard constraints/tapir_rob_*) \
-	$(TOP_BANK_VIEWS)/tapir_bank.lef)
+	$(wildcard $(TOP_BANK_VIEWS)/tapir_bank.lef))
 TOP_HASH_FLOORPLAN := $(call top_hash,$(TOP_HASH_SYNTH) $(call top_section,Floorplan),$(addprefix flow/tapir_rob/, \
 	geometry.tcl outline.tcl floorplan.tcl place_banks.tcl channels.tcl pdn.tcl bumps.tcl pins.tcl \
 	fastroute.tcl) flow/common/scan_swap.tcl scripts/bank_landing.tcl)
 TOP_HASH_PLACE := $(call top_hash,$(TOP_HASH_FLOORPLAN) $(call top_section,Placement),$(addprefix flow/tapir_rob/, \
-	scan_chains.tcl detail_place.tcl parasitics.tcl) $(TOP_BANK_VIEWS)/tapir_bank_slow.lib \
-	$(TOP_BANK_VIEWS)/tapir_bank_fast.lib)
+	scan_chains.tcl detail_place.tcl parasitics.tcl) $(wildcard $(TOP_BANK_VIEWS)/tapir_bank_slow.lib \
+	$(TOP_BANK_VIEWS)/tapir_bank_fast.lib))
 TOP_HASH_CTS := $(call top_hash,$(TOP_HASH_PLACE) $(call top_section,Clock tree),flow/tapir_rob/cts_post.tcl \
 	flow/tapir_rob/clock_report.tcl)
 TOP_HASH_GROUTE := $(call top_hash,$(TOP_HASH_CTS) $(call top_section,Routing),flow/tapir_rob/global_route.tcl)
 TOP_HASH_ROUTE := $(call top_hash,$(TOP_HASH_GROUTE),/dev/null)
 TOP_HASH_FINAL := $(call top_hash,$(TOP_HASH_ROUTE) $(call top_section,Final),$(addprefix flow/tapir_rob/, \
-	final_report.tcl) $(TOP_BANK_GDS))
+	final_report.tcl) $(wildcard $(TOP_BANK_GDS)))
 
 TOP_SYNTH_STAMP = $(TOP_STAMPS)/synth.$(TOP_HASH_SYNTH)
 TOP_FLOORPLAN_STAMP = $(TOP_STAMPS)/floorplan.$(TOP_HASH_FLOORPLAN)

@@ -218,3 +218,39 @@ records beside this file describe the runs that decided something.
      - 0
      - 
      - Bank clock tree with smaller leaf clusters
+   * - bank, SRAM clock buffers, before the ECO
+     - full sign-off
+     - -6.3
+     - -6.3
+     - +11.8
+     - 0
+     - 0
+     - 
+     - Bank clock tree with smaller leaf clusters
+   * - bank, SRAM clock buffers and SLVT ECO
+     - full sign-off
+     - +18.9
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 
+     - Bank clock tree with smaller leaf clusters
+   * - top, trial on the placed bank's views, no tree
+     - first detailed-route iteration
+     - +100.1
+     - 0
+     - 
+     - 0
+     - 47,644
+     - 
+     - Top route on the bank with inner-edge pins
+   * - top, SRAM-buffered bank's views, M5 straps at 5.4 um
+     - global route
+     - +29.1
+     - 0
+     - -5.7
+     - 0
+     - not run
+     - 
+     - Top route on the bank with inner-edge pins

@@ -103,6 +103,46 @@ came out at about 6.1 ns of insertion, with clk_csr 5.6 ns early. The run
 was stopped after the tree. A top tree needs the routed bank's views, or at
 least those of a bank with its own tree.
 
+Route probe
+-----------
+
 ``make top-route-probe`` runs the detailed router for its first iteration
 alone on the global route's database and sums up its markers by type,
-layer and area (``scripts/drc_summary.py``). It has not yet run on the top.
+layer and area (``scripts/drc_summary.py``). It ran on a trial top: the
+RTL of commit 50bd9d2, placed on views written from the placed bank (the
+routed bank was not ready), with no clock tree, through the trial global
+route (``groute_trial.tcl``, no overflow, setup +100.1 ps with ideal
+clocks) and then the probe, on 7 threads beside the bank's flow on 7.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47644.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short                0   4535    238   2183     61   1680     53    139     68   1137
+   eolKeepOut           0  12255      0   2248      0   3686      0    417      0    285
+   [INFO DRT-0267] cpu time = 02:07:29, elapsed time = 00:19:05
+
+The first iteration took 19 minutes here, against about 90 on the machine
+of the stopped run, so a full route fits in a working session. The markers
+lie in the top region (x 270 to 580 um), thickest in its lower middle, and
+hardly any lie at the bank pins or over the banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Markers (of 38,753 written)
+   * - top region and channels
+     - 38,544
+   * - over a bank
+     - 209
+
+Cell area in 20 um bins of the top region is at most 37%, and no denser
+where the markers are thickest, so the markers follow the wiring rather
+than the cells. A supply net is one of the two sources of 41% of the M3
+markers and 31% of the M4 markers. The top region's M5 straps stood at a
+2.16 um pitch, and each drops a via stack from M2 to M5 at every row of its
+rail, whose landing pads on M3 and M4 break one M4 track in five every
+2.16 um. The straps now use the bank's 5.4 um pitch. A rail then carries
+its cells' current at most 2.7 um to a strap, which at the top region's
+density comes to well under 0.1% of drop.

@@ -83,16 +83,46 @@ proc sram_clock_driver_xy {net} {
   return {}
 }
 
-# Connect each SRAM clock pin to the nearest leaf of its clock's tree
-proc sram_clock_attach {} {
+# Hang each SRAM clock pin on the register tree through a buffer of its own
+#
+# An SRAM clock pin loads 25 fF, as much as fifty register clock pins, so
+# an SRAM put straight on a register leaf slows that leaf's edge at every
+# sink (the register file's two pins took one leaf to 69.4 ps at the
+# typical corner, over the 60 ps limit). Each SRAM clock pin therefore gets
+# a BUFx12 of its own next to it, driven from the net that drives the
+# nearest leaf's buffer, so the new buffer stands beside that leaf's buffer
+# in the tree and the SRAM is clocked at about the time of the registers.
+# The leaf is the nearest by its buffer's place; a leaf driven straight
+# from the root puts the buffer on the root net.
+proc sram_clock_attach {{buffer_cell BUFx12_ASAP7_75t_L}} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    error "sram clock: no master $buffer_cell"
+  }
+  # One group for each pin
+  set groups [dict create]
   foreach saved $::sram_clock_saved {
     lassign $saved inst_name pin_name net_name
+    dict lappend groups [list $inst_name $net_name $pin_name] $pin_name
+  }
+  set count 0
+  dict for {key pin_names} $groups {
+    lassign $key inst_name net_name
     set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
     set root [$block findNet $net_name]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best $root
+    set iterms [lmap pin_name $pin_names {$inst findITerm $pin_name}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set pin_x [expr {$sum_x / [llength $iterms]}]
+    set pin_y [expr {$sum_y / [llength $iterms]}]
+    # Nearest leaf by its driver's place
+    set best ""
     set best_distance -1
     foreach leaf [sram_clock_leaves $root] {
       set xy [sram_clock_driver_xy $leaf]
@@ -105,7 +135,40 @@ proc sram_clock_attach {} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts "sram clock: $inst_name/$pin_name on [$best getName]"
+    # The net that drives that leaf's buffer
+    set parent $root
+    if {$best ne ""} {
+      foreach driver [$best getITerms] {
+        if {[$driver isOutputSignal]} {
+          foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              set parent [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    # The SRAM's own buffer beside its pins
+    incr count
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
+    set net [odb::dbNet_create $block sram_clock_net_$count]
+    $net setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $parent
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "sram clock: $inst_name/[join $pin_names ,] on sram_clock_buffer_$count from [$parent getName]"
   }
+  global_connect
 }

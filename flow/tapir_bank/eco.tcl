@@ -1,69 +1,63 @@
 # Bank timing ECO on the routed database
 
+# The ECO swaps cells on the failing setup paths from LVT to their SLVT
+# twins, timed on the extracted wires. The twins share the footprint and
+# the pin shapes, so the routing stands as it is and only the GDS changes.
+# A repair that resizes or buffers needs the routed database's guides,
+# which no longer reach every pin of some nets (RSZ-0074).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
-source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_eco_start.spef
+set db [ord::get_db]
 set block [ord::get_db_block]
+set margin 10
 puts "bank eco: setup before"
-report_worst_slack -max
-report_tns
+report_worst_slack -max -digits 2
+report_tns -digits 2
 
-# Record every cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Repair setup on the extracted wires
-# Buffers are neither removed nor cloned away, so every change shows as a
-# new or changed cell, whose nets are routed again below.
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -verbose
-detailed_placement
-
-# Clear the wires of every net on a new, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# Swap the LVT cells of each path under the margin (ps), worst first
+set swapped 0
+for {set round 1} {$round <= 50} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  set changed 0
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base] || [$master isSequential]} {
+        continue
+      }
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      puts "bank eco: [$inst getName] $name to [$twin getName]"
+      incr changed
     }
   }
-}
-if {[dict size $touched] == 0} {
-  error "bank eco: repair changed nothing"
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  incr swapped $changed
+  if {$changed == 0} {
+    break
   }
 }
-puts "bank eco: rerouting [dict size $touched] nets"
-global_route -end_incremental
-
-# Route, check antennas, fill
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if {![design_is_routed]} {
-  error "bank eco: unrouted nets remain"
-}
+puts "bank eco: $swapped cells swapped to SLVT"
+puts "bank eco: setup after"
+report_worst_slack -max -digits 2
+report_tns -digits 2
+report_worst_slack -min -digits 2
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

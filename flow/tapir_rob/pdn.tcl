@@ -16,10 +16,15 @@ source flow/tapir_rob/bumps.tcl
 # Top grid
 # M1 and M2 follow the rows of the top region. M5 and M6 straps serve the
 # top region's cells, and M7, M8 and M9 form the mesh over the whole die.
+# Every M5 strap drops a via stack to the rails at each row, and at a
+# 2.16 um pitch those stacks cut one M4 track in five every 2.16 um, and
+# caused a third of the first detailed-route iteration's M3 and M4
+# violations. At the bank's 5.4 um pitch a rail carries its cells' current
+# at most 2.7 um, well under 0.1% of drop.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 \
   -extend_to_boundary

@@ -45,11 +45,12 @@ failing on a bad input.
 
 ## Targets against results
 
-Bank figures come from the full sign-off run of the routed bank of commit
-81cabf2 (`runs/bank_inner_pins.rst`, `runs/signoff.csv`), verdict OPEN with
-25 checks passed. The bank rebuilt from a clean build folder at this
-README's commit gave the same figures to the last digit, OPEN with 26
-passed (`runs/bank_cts_cluster.rst`). Top figures come from the top's global route on that
+Bank figures come from the full sign-off run of the bank built from a
+clean build folder at this README's commit, with the SRAM clock pins on
+buffers of their own and the SLVT setup ECO (`runs/bank_cts_cluster.rst`,
+`runs/signoff.csv`): every check passes but `ir`, which stays open, and
+`clocks`, which failed only on its stale pending row and passed on its own
+once the row was removed. Top figures come from the top's global route on that
 bank's views at commit 8650b26 (`runs/top_m6_capacity.rst`), and its
 testbench, coverage and mutant figures from the CI dry run of `.ci/run` at
 commit 6db3a7d. The top has no routed layout yet, so nothing of the top is
@@ -61,14 +62,14 @@ and are estimates.
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency` | met on RTL and on the bank's netlists |
-| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +10.1 ps; top after global route: +16.6 ps (flow estimate) | sign-off `slack`; top flow | bank met; top open |
+| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +18.9 ps; top after global route: +16.6 ps (flow estimate) | sign-off `slack`; top flow | bank met; top open |
 | hold at FF | bank routed: +11.8 ps; top after global route: -1.6 ps on 20 endpoints (flow estimate) | sign-off `slack`; top flow | bank met; top open |
 | partition utilization 54% | 54.0% placed; 59.2% routed | `check_targets.py` | met at placement |
 | bank cells about 24,000 | 23,022 synthesized, 28,454 routed (ENTRIES = 26) | sign-off `size` | met |
 | top's own cells about 16,000 (ceiling 32,000) | 50,859 synthesized | top synthesis | over; see Status |
 | SLVT at most 35% of cells | bank 0.6% | `check_targets.py` | bank met; top final open |
 | channels at most 10 um | 9.960 and 9.912 um between columns, 9.720 um between rows | `make check-targets` | met at placement |
-| clock slew at TT, 60 ps at most | bank 69.4 ps at 2 of 4,467 pins | sign-off `clocks` | open |
+| clock slew at TT, 60 ps at most | bank 56.6 ps | sign-off `clocks` | bank met; top open |
 | static IR drop 2% (0.5% bank, 1.5% top) | bank 37.2% on VDD at the register file, fed at the top's landing points | sign-off `ir` | open |
 | flat timing at SS and FF on extracted parasitics | top not routed | `make flat-timing` | open |
 | scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains stitched in the flow | `make scan-shift` | bank met; top final open |
@@ -104,8 +105,10 @@ Closed:
   violation, and its views for the top at the typical, slow and fast
   corners, each written in a session of its own from constraints without
   drivers;
-- the bank's full sign-off: 25 checks pass, among them slack, rtl, equiv,
-  gatesim, routing, drc, lvs, crossings, electrical, coverage and mutants;
+- the bank's full sign-off: 26 checks pass, among them slack, clocks, rtl,
+  equiv, gatesim, routing, drc, lvs, crossings, electrical, coverage and
+  mutants; the clock slew limit is met since each SRAM clock pin has a
+  buffer of its own, and setup since the SLVT ECO on the routed bank;
 - the bank's scan shift through its four chains and its netlist four-state
   run (`scan_shift.py`, `xcheck_netlist.py`);
 - the project's own checks, each seen to fail on a bad input;
@@ -115,18 +118,15 @@ Closed:
 
 Open (each stands in `signoff/pending` or below):
 
-- the top: its detailed route had 51,854 violations after its first
-  iteration (about 90 minutes) and was stopped, so GDS, the full sign-off,
-  flat timing, the top's scan shift on its final netlist and its IR drop
-  have not been run. `make top-route-probe` writes the first iteration's
-  markers by type, layer and area, and has not yet run on the top;
+- the top: GDS, the full sign-off, flat timing, the top's scan shift on
+  its final netlist and its IR drop have not been run. The route probe
+  found a third of the M3 and M4 markers at the via stacks of the top
+  region's M5 straps, which now stand at 5.4 um instead of 2.16 um
+  (`runs/top_route.rst`);
 - bank IR drop: 37.2% on VDD at the register file with the bank fed only
   at the top's landing rows; `runs/bank_ir.rst` finds what meets 0.5% (both
   rails on every landing row, M5 straps over every SRAM, two more landing
   rows over the register file) at 84 M6 tracks over each bank;
-- bank clock slew at the typical corner: 69.4 ps at two sinks of one leaf;
-  smaller leaf clusters reached 60.1 ps at three sinks but failed setup by
-  24.8 ps (`runs/bank_cts_cluster.rst`);
 - the top's mutant score is 83% against the bar of 85%; the survivors need
   a bit-position field in INJECT;
 - the top's own cell count (50,859) is three times the estimate of 16,000
