@@ -46,7 +46,7 @@ synth: bank-synth top-synth
 
 bank: bank-views
 
-top: top-final
+top: top-eco
 
 # Both levels to GDS, sign-off of each, and the project's own checks
 signoff: bank top

@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-groute-trial top-cts top-groute top-route \
-	top-final top-figure top-ci top-ci-netlist top-route-probe
+	top-final top-eco top-figure top-ci top-ci-netlist top-route-probe
 
 # Synthesis with the bank as a black box. It needs no bank view, so CI can
 # run it before the bank is hardened.
@@ -72,6 +72,7 @@ TOP_HASH_GROUTE := $(call top_hash,$(TOP_HASH_CTS) $(call top_section,Routing),f
 TOP_HASH_ROUTE := $(call top_hash,$(TOP_HASH_GROUTE),/dev/null)
 TOP_HASH_FINAL := $(call top_hash,$(TOP_HASH_ROUTE) $(call top_section,Final),$(addprefix flow/tapir_rob/, \
 	final_report.tcl) $(wildcard $(TOP_BANK_GDS)))
+TOP_HASH_ECO := $(call top_hash,$(TOP_HASH_FINAL),flow/tapir_rob/eco.tcl)
 
 TOP_SYNTH_STAMP = $(TOP_STAMPS)/synth.$(TOP_HASH_SYNTH)
 TOP_FLOORPLAN_STAMP = $(TOP_STAMPS)/floorplan.$(TOP_HASH_FLOORPLAN)
@@ -80,6 +81,7 @@ TOP_CTS_STAMP = $(TOP_STAMPS)/cts.$(TOP_HASH_CTS)
 TOP_GROUTE_STAMP = $(TOP_STAMPS)/groute.$(TOP_HASH_GROUTE)
 TOP_ROUTE_STAMP = $(TOP_STAMPS)/route.$(TOP_HASH_ROUTE)
 TOP_FINAL_STAMP = $(TOP_STAMPS)/final.$(TOP_HASH_FINAL)
+TOP_ECO_STAMP = $(TOP_STAMPS)/eco.$(TOP_HASH_ECO)
 
 # Remove the stamps of a stage and of every stage after it
 top_clear = for stage in $(1); do rm -f $(TOP_STAMPS)/$$stage.*; done
@@ -87,7 +89,7 @@ top_clear = for stage in $(1); do rm -f $(TOP_STAMPS)/$$stage.*; done
 # The layout steps read the bank abstract, which the bank flow writes.
 top-synth: $(TOP_SYNTH_STAMP)
 $(TOP_SYNTH_STAMP): $(TOP_RESULTS)/1_2_yosys.v
-	$(call top_clear,synth floorplan place cts groute route final)
+	$(call top_clear,synth floorplan place cts groute route final eco)
 	$(TOP_ORFS) do-1_synth
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
 	mkdir -p $(TOP_STAMPS) && touch $@
@@ -95,7 +97,7 @@ $(TOP_SYNTH_STAMP): $(TOP_RESULTS)/1_2_yosys.v
 # Outline, bank placement, rows, power grid, pins and the scan flops
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
 $(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP)
-	$(call top_clear,floorplan place cts groute route final)
+	$(call top_clear,floorplan place cts groute route final eco)
 	$(TOP_ORFS) do-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/figures.tcl RUN_LOG_NAME_STEM=2_5_figure \
 		FIGURE_STAGE=floorplan
@@ -109,7 +111,7 @@ $(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP)
 # before legalization.
 top-place: $(TOP_PLACE_STAMP)
 $(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
-	$(call top_clear,place cts groute route final)
+	$(call top_clear,place cts groute route final eco)
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/report_timing.tcl RUN_LOG_NAME_STEM=3_6_timing \
 		TIMING_STAGE=3_5_place_dp
@@ -125,7 +127,7 @@ top-groute-trial: $(TOP_PLACE_STAMP)
 # Clock tree, clk_csr matched to clk, then timing repair on the built tree
 top-cts: $(TOP_CTS_STAMP)
 $(TOP_CTS_STAMP): $(TOP_PLACE_STAMP)
-	$(call top_clear,cts groute route final)
+	$(call top_clear,cts groute route final eco)
 	$(TOP_ORFS) do-cts
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/clock_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report \
 		CLOCK_STAGE=4_cts
@@ -137,7 +139,7 @@ $(TOP_CTS_STAMP): $(TOP_PLACE_STAMP)
 # bank
 top-groute: $(TOP_GROUTE_STAMP)
 $(TOP_GROUTE_STAMP): $(TOP_CTS_STAMP)
-	$(call top_clear,groute route final)
+	$(call top_clear,groute route final eco)
 	$(TOP_ORFS) do-5_1_grt
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/m6_use.tcl RUN_LOG_NAME_STEM=5_1_m6_use
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/report_timing.tcl RUN_LOG_NAME_STEM=5_1_timing \
@@ -155,24 +157,47 @@ top-route-probe: $(TOP_GROUTE_STAMP)
 # Detailed route with antenna repair, then fill
 top-route: $(TOP_ROUTE_STAMP)
 $(TOP_ROUTE_STAMP): $(TOP_GROUTE_STAMP)
-	$(call top_clear,route final)
+	$(call top_clear,route final eco)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final report with the extracted parasitics, timing at both corners, the
-# clock arrivals, and the GDS with the bank's layout merged
+# clock arrivals, and the GDS with the bank's layout merged. The routed
+# top is kept as 6_route for the ECO.
 top-final: $(TOP_FINAL_STAMP)
 $(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP) $(TOP_BANK_GDS)
-	$(call top_clear,final)
+	$(call top_clear,final eco)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/clock_report.tcl RUN_LOG_NAME_STEM=6_4_clock_report \
 		CLOCK_STAGE=6_final
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/report_timing.tcl RUN_LOG_NAME_STEM=6_5_timing \
 		TIMING_STAGE=6_final
+	for kind in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_route.$$kind; done
+	touch $@
+
+# Slew and hold ECO on the routed top, in the flow variant eco, on the
+# extracted wires: repair, the new and resized cells legalized with the
+# rest locked, their nets routed again, then the final report and GDS,
+# which replace the base 6_final files
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tapir_rob/eco
+top-eco: $(TOP_ECO_STAMP)
+$(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)
+	$(call top_clear,eco)
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	for kind in odb sdc spef; do cp $(TOP_RESULTS)/6_route.$$kind $(TOP_ECO_RESULTS)/6_eco_start.$$kind; done
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/tapir_rob/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
+	for kind in odb sdc spef v gds; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind; done
+	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/clock_report.tcl RUN_LOG_NAME_STEM=6_7_clock_report \
+		CLOCK_STAGE=6_final
+	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/report_timing.tcl RUN_LOG_NAME_STEM=6_8_timing \
+		TIMING_STAGE=6_final
 	touch $@
 
 # Picture of the routed top for the documents
-top-figure: $(TOP_FINAL_STAMP)
+top-figure: $(TOP_ECO_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/figures.tcl RUN_LOG_NAME_STEM=6_6_figure \
 		FIGURE_STAGE=route

@@ -430,9 +430,30 @@ module tapir_bank_match #(
     end
   end
 
-  // check the entry protocol
+  // arm the checks after four cycles of reset
+  // The simulators fill every variable at random before reset, and random
+  // values in the top's reset registers can pulse rst_n before the real
+  // reset arrives, so the checks wait for a reset held four cycles.
+  bit checks_armed;
+  bit [2:0] reset_cycles;
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = '0;
+  end
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (!rst_n && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // check the entry protocol
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert ((chain_match & (chain_match - 1'b1)) == '0) else $error("more than one chain tail hit");
       assert (!alloc_valid || !valid_q[alloc_entry]) else $error("allocation of busy entry %0d", alloc_entry);
       assert ((release_onehot & ~(valid_q & (pred_done_q | pred_onehot))) == '0) else $error("release before the predecessor result");

@@ -60,9 +60,30 @@ module tapir_bank_sched (
   assign rf_read_enable = grant_valid || xlat_read_request;
   assign rf_read_address = grant_valid ? grant_entry : xlat_read_address;
 
-  // check the grant spacing
+  // arm the checks after four cycles of reset
+  // The simulators fill every variable at random before reset, and random
+  // values in the top's reset registers can pulse rst_n before the real
+  // reset arrives, so the checks wait for a reset held four cycles.
+  bit checks_armed;
+  bit [2:0] reset_cycles;
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = '0;
+  end
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (!rst_n && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // check the grant spacing
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(grant_valid && second_q)) else $error("commit reads overlap");
     end
   end

@@ -433,13 +433,23 @@ module tapir_bank_xlat #(
     end
   end
 
-  // arm the checks at the first reset
-  // The simulators fill every variable at random before reset, so the
-  // flag starts cleared by its own initial block.
+  // arm the checks after four cycles of reset
+  // The simulators fill every variable at random before reset, and random
+  // values in the top's reset registers can pulse rst_n before the real
+  // reset arrives, so the checks wait for a reset held four cycles.
   bit checks_armed;
-  initial checks_armed = 1'b0;
+  bit [2:0] reset_cycles;
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = '0;
+  end
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (!rst_n && reset_cycles == 3'd3) begin
       checks_armed <= 1'b1;
     end
   end

@@ -146,3 +146,95 @@ rail, whose landing pads on M3 and M4 break one M4 track in five every
 2.16 um. The straps now use the bank's 5.4 um pitch. A rail then carries
 its cells' current at most 2.7 um to a strap, which at the top region's
 density comes to well under 0.1% of drop.
+
+Routed top
+----------
+
+The top was built again from synthesis on the views of the bank with its
+SRAM clock buffers, written before the bank's SLVT ECO (the ECO's views
+came while the top was being placed), with the top region's M5 straps at
+5.4 um, on 10 threads through global route and 11 for the detailed route.
+The global route ended without overflow (setup +29.1 ps at SS, hold
+-5.7 ps at FF on 6 endpoints, flow estimates). The detailed route took
+1 hour 19 minutes and converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations at its end
+   * - 0
+     - 41,410
+   * - 1
+     - 8,632
+   * - 2
+     - 6,853
+   * - 3
+     - 540
+   * - 4
+     - 57
+   * - 5 to 7
+     - 12, 10, 10
+   * - 8
+     - 0
+
+Antenna checks found no violation. The final report, with the SPEF of the
+flow's extraction, gave:
+
+.. code-block:: text
+
+   timing: slow setup worst     19.0 ps, total        0.0 ps, 0 failing endpoints
+   timing: slow hold  worst    -16.0 ps, total     -476.3 ps, 126 failing endpoints
+   timing: fast hold  worst    -10.2 ps, total     -802.4 ps, 280 failing endpoints
+   clock_report: clk       14387     663.2     714.8     771.5     108.2     348.1     416.9
+
+Sign-off of the routed top (every check but drc, bench, coverage, mutants
+and record, ``-j 6``) passed size (46,539 logic cells against at most
+48,000), placement, grid, equiv, rtl, lvs, macros, routing, parasitics,
+corners, exceptions, constrained and sdc. Port skew passed at every corner
+(54.6 ps at SS against 58.8). It failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause and next step
+   * - slack
+     - hold -16.0 ps at SS (126 endpoints), -10.2 ps at FF (274); shift
+       -39.3 ps at ``scan_in[16]``
+     - extracted wires; the ECO below
+   * - electrical
+     - slew 0.521 ns at SS at 1,322 pins (limit 0.32 ns)
+     - the repair after global route met the limit on its estimates;
+       the ECO below
+   * - clocks
+     - clock slew 143.3 ps at TT at 6 pins, all on the leaf
+       ``clknet_3_1__leaf_u_xlat/g_response[1].response_clk`` (a BUFx12)
+     - not mended yet
+   * - ir
+     - 7.8% on VDD at ``u_bank6``, 7.5% on VSS at ``u_bank0`` (limit 1.5%)
+     - the landing rows over the banks, as ``runs/bank_ir.rst`` found
+   * - gatesim
+     - every run failed in the first cycles
+     - the bank's protocol checks fired on random power-up values before
+       the bank's reset arrived; mended in the checks (below)
+   * - structure, crossings
+     - fixed interface fields and the reset synchronizers not listed
+     - now listed with their reasons in ``signoff/tapir_rob.toml``
+   * - levels
+     - the bank's run read FAIL
+     - that run still held the stale clocks row; the bank is run again
+
+The gate-level runs fail on the bank's own protocol assertions, which the
+top's gate-level bench simulates from the bank's RTL. The simulator fills
+every register at random before reset, so the top's reset registers can
+pulse the bank's ``rst_n`` before the real reset arrives, and the top's
+registers then feed the bank random pulses. ``tapir_bank_match`` and
+``tapir_bank_sched`` checked from the first cycle, and the other bank
+modules from the first cycle of reset. The checks of all five now arm after
+four cycles of reset. With that change alone, ``--only gatesim`` passed all
+22 runs on the synthesized and the final netlist. The change is in the
+checks alone, but it is in the bank's RTL, whose layout of this record was
+built before it. Sign-off's equiv check compares the bank's netlist with
+the changed RTL.

@@ -48,13 +48,12 @@ failing on a bad input.
 Bank figures come from the full sign-off run of the bank built from a
 clean build folder at this README's commit, with the SRAM clock pins on
 buffers of their own and the SLVT setup ECO (`runs/bank_cts_cluster.rst`,
-`runs/signoff.csv`): every check passes but `ir`, which stays open, and
-`clocks`, which failed only on its stale pending row and passed on its own
-once the row was removed. Top figures come from the top's global route on that
-bank's views at commit 8650b26 (`runs/top_m6_capacity.rst`), and its
-testbench, coverage and mutant figures from the CI dry run of `.ci/run` at
-commit 6db3a7d. The top has no routed layout yet, so nothing of the top is
-signed off. Figures on SRAM paths rest on the kit's typical-only SRAM views
+`runs/signoff.csv`), and again with the bank's protocol checks armed after
+four cycles of reset: SIGNOFF OPEN, 27 checks passed, `ir` open. Top figures come from the sign-off run of the
+top routed at this README's commit, before its hold ECO, without drc
+(`runs/top_route.rst`), and its testbench, coverage and mutant figures from
+`signoff run --only lock,design,bench,coverage,mutants` at this commit.
+Nothing of the top is signed off. Figures on SRAM paths rest on the kit's typical-only SRAM views
 and are estimates.
 
 | Target (the specification's) | Measured | Where | State |
@@ -62,15 +61,15 @@ and are estimates.
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency` | met on RTL and on the bank's netlists |
-| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +18.9 ps; top after global route: +16.6 ps (flow estimate) | sign-off `slack`; top flow | bank met; top open |
-| hold at FF | bank routed: +11.8 ps; top after global route: -1.6 ps on 20 endpoints (flow estimate) | sign-off `slack`; top flow | bank met; top open |
+| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +18.9 ps; top routed: +20.0 ps | sign-off `slack` | met |
+| hold at FF | bank routed: +11.8 ps; top routed: -10.2 ps at 274 endpoints (-16.0 ps at SS, -39.3 ps in shift) | sign-off `slack` | bank met; top open |
 | partition utilization 54% | 54.0% placed; 59.2% routed | `check_targets.py` | met at placement |
 | bank cells about 24,000 | 23,022 synthesized, 28,454 routed (ENTRIES = 26) | sign-off `size` | met |
-| top's own cells about 16,000 (ceiling 32,000) | 50,859 synthesized | top synthesis | over; see Status |
+| top's own cells about 16,000 (sign-off's ceiling 48,000 for 32,000 planned) | 46,539 logic cells (50,805 synthesized) | sign-off `size` | met against the ceiling; three times the estimate, see Status |
 | SLVT at most 35% of cells | bank 0.6% | `check_targets.py` | bank met; top final open |
 | channels at most 10 um | 9.960 and 9.912 um between columns, 9.720 um between rows | `make check-targets` | met at placement |
-| clock slew at TT, 60 ps at most | bank 56.6 ps | sign-off `clocks` | bank met; top open |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 37.2% on VDD at the register file, fed at the top's landing points | sign-off `ir` | open |
+| clock slew at TT, 60 ps at most | bank 56.6 ps; top 143.3 ps at 6 of 14,485 pins | sign-off `clocks` | bank met; top open |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 37.2% on VDD at the register file, fed at the top's landing points; top 7.8% on VDD at a bank's landing rows | sign-off `ir` | open |
 | flat timing at SS and FF on extracted parasitics | top not routed | `make flat-timing` | open |
 | scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains stitched in the flow | `make scan-shift` | bank met; top final open |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
@@ -105,7 +104,7 @@ Closed:
   violation, and its views for the top at the typical, slow and fast
   corners, each written in a session of its own from constraints without
   drivers;
-- the bank's full sign-off: 26 checks pass, among them slack, clocks, rtl,
+- the bank's full sign-off: 27 checks pass, among them slack, clocks, rtl,
   equiv, gatesim, routing, drc, lvs, crossings, electrical, coverage and
   mutants; the clock slew limit is met since each SRAM clock pin has a
   buffer of its own, and setup since the SLVT ECO on the routed bank;
