@@ -254,3 +254,12 @@ records beside this file describe the runs that decided something.
      - not run
      - 
      - Top route on the bank with inner-edge pins
+   * - top, routed, before its hold ECO
+     - sign-off in four parts
+     - +20.0
+     - 0
+     - -10.2
+     - 0
+     - 0
+     - 10,625 um2 of cells (65.2% with the banks)
+     - Top route on the bank with inner-edge pins

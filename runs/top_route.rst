@@ -221,7 +221,8 @@ corners, exceptions, constrained and sdc. Port skew passed at every corner
        the bank's reset arrived; mended in the checks (below)
    * - structure, crossings
      - fixed interface fields and the reset synchronizers not listed
-     - now listed with their reasons in ``signoff/tapir_rob.toml``
+     - now listed with their reasons in ``signoff/tapir_rob.toml``; both
+       checks then passed (``--only lock,structure,crossings``)
    * - levels
      - the bank's run read FAIL
      - that run still held the stale clocks row; the bank is run again
@@ -238,3 +239,49 @@ four cycles of reset. With that change alone, ``--only gatesim`` passed all
 checks alone, but it is in the bank's RTL, whose layout of this record was
 built before it. Sign-off's equiv check compares the bank's netlist with
 the changed RTL.
+
+Hold ECO on the routed top
+--------------------------
+
+``make top-eco`` (``flow/tapir_rob/eco.tcl``) repairs hold on the routed
+top's extracted wires, legalizes the new cells with every other cell
+locked, and routes the touched nets again. Its first version repaired
+slew as well: ``repair_design`` inserted 1,768 buffers and resized 559
+cells, hold repair 661 buffers, and the incremental global route of the
+5,565 touched nets was still running after 33 minutes, so it was stopped.
+With hold alone the repair inserted 50 buffers (worst hold +5.0 ps in its
+own timing, 1,117 nets to route again), but its detailed route worked
+over the whole die, and its first iteration stood at 40% (383 violations)
+after 30 minutes on 10 threads, which could not end within the working
+session. The ECO's results were not used, and every top figure above
+comes from the routed top before it.
+
+Scan shift and flat timing
+--------------------------
+
+``scripts/scan_shift.py --levels tapir_rob`` on the routed top's netlist
+(before the ECO) traced 17 chains over 14,473 scan flops, each of the 16
+``clk`` chains through the chains of two banks, and the pattern arrived
+after the traced length on every chain (``CHECK PASS scan_shift``).
+
+``make flat-timing`` timed the routed top (before the ECO) flat with the
+eight bank copies, the bank's sign-off SPEF for each copy and the flow's
+extraction for the top:
+
+.. code-block:: text
+
+   flat_timing:   func   slow   setup       -32.8       -579.1         59
+   flat_timing:   func   slow   hold        -16.0       -476.3        126
+   flat_timing:   func   fast   setup       199.6          0.0          0
+   flat_timing:   func   fast   hold        -10.2       -785.9        274
+   flat_timing:   shift  slow   setup      1143.2          0.0          0
+   flat_timing:   shift  slow   hold        -39.3       -515.6        127
+
+Setup, which meets at the top on the bank's views (+20.0 ps), misses flat
+on paths from the top's ``xrsp_valid`` registers into the outer banks'
+match logic. The top's wire over the inner bank reaches the outer bank's
+input buffer with a 136 ps slew, which the bank's view does not see. The
+signal slew repair on the extracted wires would treat those inputs too.
+
+Sign-off's drc on the routed top ran on 310 of the die's 1,548 windows and
+passed (``--only drc``, 61 minutes at ``-j 4``).

@@ -12,6 +12,8 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 
 ![Routed bank partition](doc/figures/tapir_bank_route.png)
 
+![Routed top level with the eight banks](doc/figures/tapir_rob_route.png)
+
 ## Test command
 
 ```
@@ -70,8 +72,8 @@ and are estimates.
 | channels at most 10 um | 9.960 and 9.912 um between columns, 9.720 um between rows | `make check-targets` | met at placement |
 | clock slew at TT, 60 ps at most | bank 56.6 ps; top 143.3 ps at 6 of 14,485 pins | sign-off `clocks` | bank met; top open |
 | static IR drop 2% (0.5% bank, 1.5% top) | bank 37.2% on VDD at the register file, fed at the top's landing points; top 7.8% on VDD at a bank's landing rows | sign-off `ir` | open |
-| flat timing at SS and FF on extracted parasitics | top not routed | `make flat-timing` | open |
-| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains stitched in the flow | `make scan-shift` | bank met; top final open |
+| flat timing at SS and FF on extracted parasitics | setup -32.8 ps at SS (59 endpoints into the outer banks); hold as sign-off's | `make flat-timing` | open |
+| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains over 14,473 flops pass on the routed netlist | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
 | mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 83% and 95% | sign-off `mutants` | top open |
 
@@ -98,8 +100,9 @@ Closed:
 - the specification, the interface, the protocol models and the review
   table in `doc/`;
 - the RTL of every unit at full size; the testbench with its reference
-  model, all runs passing on RTL and on the bank's synthesized and final
-  netlists;
+  model, all runs passing on RTL, on the bank's synthesized and final
+  netlists, and on the top's synthesized and routed netlists (sign-off's
+  gatesim, 22 of 22);
 - the bank from synthesis to GDS with no routing violation and no antenna
   violation, and its views for the top at the typical, slow and fast
   corners, each written in a session of its own from constraints without
@@ -112,26 +115,34 @@ Closed:
   run (`scan_shift.py`, `xcheck_netlist.py`);
 - the project's own checks, each seen to fail on a bad input;
 - coverage in CI on both levels;
-- the top through global route without overflow, on the bank's final
-  views.
+- the top routed with no routing and no antenna violation, and its GDS
+  with the eight banks merged; in its sign-off runs size, equiv, rtl, lvs,
+  drc, routing, grid, placement, macros, corners, sdc, gatesim, bench,
+  coverage, structure and crossings pass, setup meets (+20.0 ps at SS) and port skew meets at every
+  corner; its scan shift through all 17 chains passes.
 
 Open (each stands in `signoff/pending` or below):
 
-- the top: GDS, the full sign-off, flat timing, the top's scan shift on
-  its final netlist and its IR drop have not been run. The route probe
-  found a third of the M3 and M4 markers at the via stacks of the top
-  region's M5 straps, which now stand at 5.4 um instead of 2.16 um
-  (`runs/top_route.rst`);
+- the top's sign-off misses (`runs/top_route.rst`): hold (-16.0 ps at SS,
+  repaired by the ECO stage), signal slew at 1,322 pins (0.521 ns at SS,
+  limit 0.32 ns), clock slew at one gated leaf (143.3 ps at TT), IR drop
+  (7.8%), and flat setup into the outer banks (-32.8 ps at SS); the full
+  sign-off of the top has run only in parts (every check, split over
+  four runs), and its hold ECO stage has not finished a run;
 - bank IR drop: 37.2% on VDD at the register file with the bank fed only
   at the top's landing rows; `runs/bank_ir.rst` finds what meets 0.5% (both
   rails on every landing row, M5 straps over every SRAM, two more landing
   rows over the register file) at 84 M6 tracks over each bank;
 - the top's mutant score is 83% against the bar of 85%; the survivors need
   a bit-position field in INJECT;
-- the top's own cell count (50,859) is three times the estimate of 16,000
-  and above the limits' planned size of 32,000 cells, because of the AW and
-  W queue, the waiting lines and the per-bank registers that the plan's
-  review added; sign-off's size check has not been run on it.
+- the top's own cell count (46,539 logic cells) is three times the
+  estimate of 16,000, because of the AW and W queue, the waiting lines and
+  the per-bank registers that the plan's review added; sign-off's size
+  check passes it against its ceiling of 48,000;
+- this session's layouts were built before the bank's checks were armed
+  after four cycles of reset (an assertion change, proven equivalent by
+  sign-off's equiv), and the top on the bank's views from before its SLVT
+  ECO, so `make` builds both levels again from their stamps.
 
 ## Layout of the repository
 
