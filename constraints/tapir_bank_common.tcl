@@ -10,16 +10,17 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Loads and drivers
-# A bank output sees the top's wire to its first repeater or port register,
-# at most about 50 um of M4 to M6 (0.17 fF/um) and one input pin.
-set_load 10 $bank_outputs
-
-# Every bank input, the clock included, is driven from the top through a
-# repeater of drive 4 at the most. A timing view of the bank is written
-# without drivers, because write_timing_model would count the clock
-# driver into every arc.
+# An outer bank's pins face the inner bank, and the channels hold no rows,
+# so its wires to the top region cross the inner bank unbuffered: up to
+# 180 um of M6, about 50 fF extracted with the repeater's pin. Every input
+# but the clock sees that wire behind the top's drive-4 repeater, which
+# gives about 140 ps of slew at the slow corner. A timing view of the bank
+# is written without drivers and input loads, because write_timing_model
+# would count them into every arc.
+set_load 50 $bank_outputs
 if {![info exists ::tapir_timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 50 $bank_inputs
 }
 
 # Port budgets

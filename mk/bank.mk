@@ -30,7 +30,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 bank_hash = $(shell (echo $(1); cat $(2)) | sha1sum | cut -c1-16)
 BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tapir_bank.json"))["files"]))')
 BANK_HASH_SYNTH := $(call bank_hash,synth,$(BANK_RTL) designs/tapir_bank.json flow/tapir_bank/config.mk \
-	flow/tapir_bank/cell_count.tcl $(wildcard constraints/tapir_bank_*))
+	flow/tapir_bank/flow.sdc flow/tapir_bank/cell_count.tcl $(wildcard constraints/tapir_bank_*))
 BANK_HASH_PLACE := $(call bank_hash,$(BANK_HASH_SYNTH),$(addprefix flow/tapir_bank/,floorplan.tcl pdn.tcl \
 	pins.tcl scan_chains.tcl resize.tcl detail_place.tcl parasitics.tcl) \
 	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)

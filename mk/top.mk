@@ -176,10 +176,10 @@ $(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP) $(TOP_BANK_GDS)
 	for kind in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_route.$$kind; done
 	touch $@
 
-# Slew and hold ECO on the routed top, in the flow variant eco, on the
-# extracted wires: repair, the new and resized cells legalized with the
-# rest locked, their nets routed again, then the final report and GDS,
-# which replace the base 6_final files
+# Hold ECO on the routed top, in the flow variant eco, on the extracted
+# wires: repair, the new and resized cells legalized with the rest locked,
+# their nets routed again, then the final report and GDS, which replace the
+# base 6_final files. A top that meets hold is left as it is.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tapir_rob/eco
 top-eco: $(TOP_ECO_STAMP)
 $(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)
@@ -187,14 +187,15 @@ $(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	for kind in odb sdc spef; do cp $(TOP_RESULTS)/6_route.$$kind $(TOP_ECO_RESULTS)/6_eco_start.$$kind; done
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/tapir_rob/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
-	for kind in odb sdc spef v gds; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind; done
-	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/clock_report.tcl RUN_LOG_NAME_STEM=6_7_clock_report \
-		CLOCK_STAGE=6_final
-	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/report_timing.tcl RUN_LOG_NAME_STEM=6_8_timing \
-		TIMING_STAGE=6_final
+	if [ -f $(TOP_ECO_RESULTS)/6_eco_skipped ]; then cat $(TOP_ECO_RESULTS)/6_eco_skipped; else \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-gds && \
+	  for kind in odb sdc spef v gds; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; done && \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/clock_report.tcl RUN_LOG_NAME_STEM=6_7_clock_report \
+	    CLOCK_STAGE=6_final && \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/report_timing.tcl RUN_LOG_NAME_STEM=6_8_timing \
+	    TIMING_STAGE=6_final; fi
 	touch $@
 
 # Picture of the routed top for the documents

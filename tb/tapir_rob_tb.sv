@@ -315,6 +315,8 @@ module tapir_rob_tb;
   logic [63:0] xlat_schedule[longint];
   longint xlat_count = 0;
   longint xlat_responses = 0;
+  longint last_request_cycle = 0;
+  logic [8:0] last_request_tag = '0;
 
   // responses of a held bank wait here, then leave back to back
   bit xlat_hold_bank[BANKS] = '{default: 1'b0};
@@ -376,6 +378,8 @@ module tapir_rob_tb;
     req = xlat_req;
     vline = req[41:0];
     model.request(req, cycle);
+    last_request_cycle = cycle;
+    last_request_tag = req[58:50];
     if (fair_check == FAIR_XLAT) begin
       fair_event(int'(req[57:55]));
     end
@@ -2070,6 +2074,66 @@ module tapir_rob_tb;
     check_block_empty("ecc");
   endtask
 
+  // The first line after an idle core reset, offered while the reset is
+  // asserted, must take entry 0 and the same cycles in every bank, because
+  // the banks are one partition and leave reset at the same edge.
+  task automatic first_line_per_bank();
+    string steps[3] = '{"link handshake", "translation request", "W beat"};
+    longint after[3];
+    longint first_after[3];
+    longint rise;
+    longint requests;
+    logic [7:0] stream;
+    logic [41:0] vline;
+    int unsigned seq;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stream = bank_stream(bank, $urandom_range(31, 0));
+      vline = next_vline(stream);
+      xlat_slow[vline] = 2;
+      seq = traffic(0, PATTERN_SINGLE);
+      requests = xlat_count;
+
+      // offer the line once the link port is closed by the reset
+      fork
+        pulse_core_reset(3, rise);
+        begin
+          wait_cycles(3);
+          offer(stream, vline);
+        end
+      join
+      while (xlat_count == requests && !finished) begin
+        @(posedge clk);
+        if (cycle - rise > 40) begin
+          fail($sformatf("no translation request within 40 cycles of the core reset for a line of bank %0d", bank));
+          break;
+        end
+      end
+      drain($sformatf("first line into bank %0d after a core reset", bank));
+      if (finished) begin
+        return;
+      end
+
+      // compare with bank 0
+      if (last_request_tag[4:0] != 5'd0) begin
+        fail($sformatf("first line into bank %0d after a core reset took entry %0d, not entry 0", bank,
+                       last_request_tag[4:0]));
+      end
+      after[0] = model.lines[seq].accept_cycle - rise;
+      after[1] = last_request_cycle - rise;
+      after[2] = model.lines[seq].present_cycle - rise;
+      progress($sformatf("bank %0d after a core reset: link handshake %0d, translation request %0d, W beat %0d cycles",
+                         bank, after[0], after[1], after[2]));
+      for (int step = 0; step < 3; step++) begin
+        if (bank == 0) begin
+          first_after[step] = after[step];
+        end else if (after[step] != first_after[step]) begin
+          fail($sformatf("first line into bank %0d after a core reset: %s %0d cycles after rst_n rose, bank 0 took %0d",
+                         bank, steps[step], after[step], first_after[step]));
+        end
+      end
+    end
+  endtask
+
   task automatic run_core_reset();
     longint rise;
     logic [31:0] value;
@@ -2100,6 +2164,8 @@ module tapir_rob_tb;
     csr_expect(REG_LINES_IN, 32'd1, "LINES_IN after the core reset");
     check_block_empty("idle core reset");
     link_hold_until = 0;
+    first_line_per_bank();
+    check_block_empty("first line into each bank after an idle core reset");
 
     // mid-traffic, with a presented W held across the reset
     b_min_latency = 10;

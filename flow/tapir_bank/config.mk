@@ -6,7 +6,7 @@ export PLATFORM = asap7
 
 # Design
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tapir_bank.json"))["files"]))')
-export SDC_FILE = constraints/tapir_bank_func.sdc
+export SDC_FILE = flow/tapir_bank/flow.sdc
 
 BANK_MACROS = fakeram7_64x256 fakeram7_64x21 fakeregfile_32x46
 export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -71,6 +71,12 @@ export POST_GLOBAL_PLACE_TCL = flow/tapir_rob/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tapir_rob/detail_place.tcl
 export LAYER_PARASITICS_FILE = flow/tapir_rob/parasitics.tcl
 
+# Repair slew and load with a margin: a wire over an inner bank to an
+# outer bank's pins runs 150 to 180 um without a row for a repeater, and
+# its extracted load came out above the estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # Clock tree
 # The tree builder reaches each bank's clock pin early by the bank's own
 # insertion delay, which it reads from the bank's Liberty. The port budgets
@@ -81,7 +87,9 @@ export TOP_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tapir_rob/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# The gated trees' arrivals moved by up to 20 ps from the estimate once the
+# first top was extracted, which left hold 16 ps short at the slow corner.
+export HOLD_SLACK_MARGIN = 30
 
 # Routing
 # Top signals use M2 to M7. M8 and M9 carry only the power mesh.

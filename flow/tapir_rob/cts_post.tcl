@@ -7,6 +7,84 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Split off far clock sinks
+# The tree builder now and then hangs a register on a leaf whose buffer
+# stands over 100 um away (one leaf of the translation unit's response
+# gate reached 143 ps of slew at the typical corner). Every register or
+# clock gate more than 60 um from its leaf buffer gets a buffer of its own
+# among its neighbours, and sinks within 20 um of each other share one.
+set far_limit [ord::microns_to_dbu 60]
+set share_limit [ord::microns_to_dbu 20]
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set block [ord::get_db_block]
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  # Group the far sinks greedily around the first of each group
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $share_limit} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [odb::dbInst_create $block $far_master clk_far$split]
+    set far_net [odb::dbNet_create $block clk_far_net$split]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach sink $group {
+      [lindex $sink 0] connect $far_net
+    }
+    $buffer setLocation [expr {$x - [$far_master getWidth] / 2}] [expr {$y - [$far_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_post: %d sinks of %s moved to clk_far%d at (%.1f, %.1f)" \
+      [llength $group] [$net getName] $split {*}$location]
+    incr split
+  }
+}
+puts "cts_post: $split buffers for far clock sinks"
+global_connect
+estimate_parasitics -placement
+
 # Balance the clk groups and the banks
 # The bank's registers arrive between its view's shortest and longest clock
 # tree path after its clock pin, so the middle of the two at the slow corner

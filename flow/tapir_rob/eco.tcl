@@ -12,6 +12,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Leave a top that already meets hold as it is
+# A repair here sends the whole die through the detailed router again
+# (about as long as the first route), so the stage runs only on a miss.
+if {[sta::worst_slack_cmd min] >= 0.0} {
+  set marker [open $::env(RESULTS_DIR)/6_eco_skipped w]
+  puts $marker [format "hold meets on the extracted wires (worst %.1f ps), no ECO" [sta::worst_slack_cmd min]]
+  close $marker
+  puts "top eco: hold meets, nothing to repair"
+  exit
+}
+
 # Record every cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -12,3 +12,10 @@ set_output_delay {*}$core_clock -max 590 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 set_output_delay {*}$register_clock -max 1176 $csr_scan_output
 set_output_delay {*}$register_clock -min 0 $csr_scan_output
+
+# Time the scan inputs too, so that hold repair reaches the first flop of
+# each chain (unconstrained here, scan_in[16] missed hold by 39 ps in shift)
+set_input_delay {*}$core_clock -max 590 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_input_delay {*}$register_clock -max 1176 $csr_scan_input
+set_input_delay {*}$register_clock -min 0 $csr_scan_input
