@@ -87,9 +87,11 @@ export TOP_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tapir_rob/cts_post.tcl
-# The gated trees' arrivals moved by up to 20 ps from the estimate once the
-# first top was extracted, which left hold 16 ps short at the slow corner.
-export HOLD_SLACK_MARGIN = 30
+# The gated trees' arrivals moved from the estimate once the first top was
+# extracted, which left hold 16 ps short at the slow corner with a 10 ps
+# margin. With 30 ps, 17,290 endpoints were short after the tree and the
+# repair ran out of buffers (RSZ-0060).
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 # Top signals use M2 to M7. M8 and M9 carry only the power mesh.

@@ -11,11 +11,14 @@ estimate_parasitics -placement
 # The tree builder now and then hangs a register on a leaf whose buffer
 # stands over 100 um away (one leaf of the translation unit's response
 # gate reached 143 ps of slew at the typical corner). Every register or
-# clock gate more than 60 um from its leaf buffer gets a buffer of its own
-# among its neighbours, and sinks within 20 um of each other share one.
+# clock gate more than 60 um from its leaf buffer gets a leaf buffer of its
+# own among its neighbours, and sinks within 20 um of each other share one.
+# The new buffer hangs on the net that feeds the old leaf buffer, so the
+# moved sinks keep about their arrival: a buffer after the leaf made them
+# 25 ps late, and hold repair stalled on a scan path into them.
 set far_limit [ord::microns_to_dbu 60]
 set share_limit [ord::microns_to_dbu 20]
-set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set block [ord::get_db_block]
 set split 0
 foreach net [$block getNets] {
@@ -29,6 +32,10 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -69,15 +76,15 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block $far_master clk_far$split]
     set far_net [odb::dbNet_create $block clk_far_net$split]
     $far_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $far_net
     foreach sink $group {
       [lindex $sink 0] connect $far_net
     }
     $buffer setLocation [expr {$x - [$far_master getWidth] / 2}] [expr {$y - [$far_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts_post: %d sinks of %s moved to clk_far%d at (%.1f, %.1f)" \
-      [llength $group] [$net getName] $split {*}$location]
+    puts [format "cts_post: %d sinks of %s moved to clk_far%d at (%.1f, %.1f), fed from %s" \
+      [llength $group] [$net getName] $split {*}$location [$parent getName]]
     incr split
   }
 }
