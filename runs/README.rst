@@ -263,3 +263,39 @@ records beside this file describe the runs that decided something.
      - 0
      - 10,625 um2 of cells (65.2% with the banks)
      - Top route on the bank with inner-edge pins
+   * - bank, 50 fF port loads, flow constraints with scan_en free
+     - GDS and sign-off
+     - +18.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,734 um2 with SRAMs (59.0%)
+     - Second routed top
+   * - top, 30 ps hold margin, far sinks behind their leaf
+     - clock tree (stopped, RSZ-0060)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - Second routed top
+   * - top, fitted wire capacitance, 15 ps hold margin
+     - global route
+     - +24.0
+     - 0
+     - -1.7
+     - 0
+     - not run
+     - 
+     - Second routed top
+   * - top, fitted wire capacitance, 15 ps hold margin
+     - full sign-off
+     - +9.9
+     - 0
+     - -1.2
+     - 0
+     - 0
+     - 
+     - Second routed top

@@ -12,7 +12,7 @@ tapir_bank,excepted_endpoints,0
 tapir_bank,exceptions,2
 tapir_bank,hold_slack_ns,0.011783
 tapir_bank,period_ns,1.176
-tapir_bank,power_mw,21.9378
+tapir_bank,power_mw,22.5444
 tapir_bank,setup_slack_ns,0.018865
 tapir_bank,synth_cells,23022
 tapir_bank,timed_endpoints,19614

@@ -47,46 +47,47 @@ failing on a bad input.
 
 ## Targets against results
 
-Bank figures come from the full sign-off run of the bank built from a
-clean build folder at this README's commit, with the SRAM clock pins on
-buffers of their own and the SLVT setup ECO (`runs/bank_cts_cluster.rst`,
-`runs/signoff.csv`), and again with the bank's protocol checks armed after
-four cycles of reset: SIGNOFF OPEN, 27 checks passed, `ir` open. Top figures come from the sign-off run of the
-top routed at this README's commit, before its hold ECO, without drc
-(`runs/top_route.rst`), and its testbench, coverage and mutant figures from
-`signoff run --only lock,design,bench,coverage,mutants` at this commit.
-Nothing of the top is signed off. Figures on SRAM paths rest on the kit's typical-only SRAM views
-and are estimates.
+Every figure below comes from the layouts built from a clean build folder at
+this README's commit (`runs/top_second_route.rst`). Bank figures come from
+its full sign-off run, `signoff run signoff/tapir_bank.toml -j 4`: SIGNOFF
+FAIL, 25 checks passed, `electrical` failed by up to 23 ps of slew at 15
+pins, `ir` open. Top figures come from its full sign-off run,
+`signoff run signoff/tapir_rob.toml -j 8`: SIGNOFF FAIL, 23 checks passed,
+`clocks`, `levels` and `record` failed, `mutants`, `ir`, `slack` and
+`electrical` open. Its clocks check failed only on a stale pending row and
+passed when run again alone (`--only clocks`) after the row was removed.
+Nothing is signed off. Figures on SRAM paths rest on the kit's typical-only SRAM
+views and are estimates.
 
 | Target (the specification's) | Measured | Where | State |
 |---|---|---|---|
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
-| commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency` | met on RTL and on the bank's netlists |
-| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +18.9 ps; top routed: +20.0 ps | sign-off `slack` | met |
-| hold at FF | bank routed: +11.8 ps; top routed: -10.2 ps at 274 endpoints (-16.0 ps at SS, -39.3 ps in shift) | sign-off `slack` | bank met; top open |
-| partition utilization 54% | 54.0% placed; 59.2% routed | `check_targets.py` | met at placement |
-| bank cells about 24,000 | 23,022 synthesized, 28,454 routed (ENTRIES = 26) | sign-off `size` | met |
+| commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency`; `check_targets.py` on the top's gate-level runs | met on RTL and on both levels' netlists |
+| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +18.4 ps; top routed: +9.9 ps | sign-off `slack` | met |
+| hold at FF | bank routed: +9.7 ps; top routed: -1.2 ps at 1 endpoint (-6.2 ps at 6 endpoints at SS) | sign-off `slack` | bank met; top open |
+| partition utilization 54% | 54.0% placed; 59.0% routed | `check_targets.py` | met at placement |
+| bank cells about 24,000 | 23,180 synthesized, 28,283 routed (ENTRIES = 26) | sign-off `size` | met |
 | top's own cells about 16,000 (sign-off's ceiling 48,000 for 32,000 planned) | 46,539 logic cells (50,805 synthesized) | sign-off `size` | met against the ceiling; three times the estimate, see Status |
-| SLVT at most 35% of cells | bank 0.6% | `check_targets.py` | bank met; top final open |
-| channels at most 10 um | 9.960 and 9.912 um between columns, 9.720 um between rows | `make check-targets` | met at placement |
-| clock slew at TT, 60 ps at most | bank 56.6 ps; top 143.3 ps at 6 of 14,485 pins | sign-off `clocks` | bank met; top open |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 37.2% on VDD at the register file, fed at the top's landing points; top 7.8% on VDD at a bank's landing rows | sign-off `ir` | open |
-| flat timing at SS and FF on extracted parasitics | setup -32.8 ps at SS (59 endpoints into the outer banks); hold as sign-off's | `make flat-timing` | open |
-| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains over 14,473 flops pass on the routed netlist | `make scan-shift` | met |
+| SLVT at most 35% of cells | bank 1.2%; top 12.5%; chip 4.1% | `check_targets.py` | met |
+| channels at most 10 um | 9.952 um between columns | `make check-targets` | met |
+| clock slew at TT, 60 ps at most | bank 25.6 ps; top 56.5 ps, 0 of 14,485 pins over | sign-off `clocks` | met |
+| clock arrival across levels, 30 ps from the top's mean | outer banks +37.4 to +47.6 ps at SS and +48.4 to +57.2 ps at FF; inner banks +17.2 to +32.6 ps | `check_targets.py` on flat timing | open |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 37.1% on VDD at the register file, fed at the top's landing points; top 8.0% on VDD at a bank's landing rows | sign-off `ir` | open |
+| signal slew, 0.32 ns | bank 0.343 ns at 15 pins; top 0.357 ns at 75 pins, at SS | sign-off `electrical` | open |
+| flat timing at SS and FF on extracted parasitics | setup -8.9 ps at SS on 4 endpoints (axi_wready into u_commit); hold -6.2 ps at SS, -3.1 ps at FF | `make flat-timing` | open |
+| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains pass on the routed netlist | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
 | mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 83% and 95% | sign-off `mutants` | top open |
 
 ## Status
 
-RTL freeze: the bank RTL is frozen at the routed layout of commit 81cabf2
-(`ENTRIES` = 26); its last change named the dependency matrix by rows for
-sign-off's `rtl` check. The top RTL's last changes are the registered
-free-entry offers, the staged bus selects, the per-side copies of the
-bank-facing registers and resets, and the AW and W queue's landing
-register (commit 0169fbc), and since then an injection request written
-during a core reset is held until its bank leaves the reset. Its freeze
-waits for a routed top.
+RTL freeze is declared for both levels at commit eb1ddab, whose RTL every
+layout above was built from. The bank's RTL last changed there (its
+protocol checks arm after four cycles of reset) and the top's at 56f0e9d
+(an injection request written during a core reset is held until its bank
+leaves the reset). From now on an RTL change needs a reason from a report,
+a review or a failing test, and is named in its commit.
 
 The outline: the bank is 130.344 x 80.184 um, sized for 54% utilization of
 the placed bank (`runs/bank_outline.rst`, `runs/bank_placement.rst`), with
@@ -99,50 +100,54 @@ Closed:
 
 - the specification, the interface, the protocol models and the review
   table in `doc/`;
-- the RTL of every unit at full size; the testbench with its reference
-  model, all runs passing on RTL, on the bank's synthesized and final
-  netlists, and on the top's synthesized and routed netlists (sign-off's
-  gatesim, 22 of 22);
-- the bank from synthesis to GDS with no routing violation and no antenna
-  violation, and its views for the top at the typical, slow and fast
-  corners, each written in a session of its own from constraints without
-  drivers;
-- the bank's full sign-off: 27 checks pass, among them slack, clocks, rtl,
-  equiv, gatesim, routing, drc, lvs, crossings, electrical, coverage and
-  mutants; the clock slew limit is met since each SRAM clock pin has a
-  buffer of its own, and setup since the SLVT ECO on the routed bank;
-- the bank's scan shift through its four chains and its netlist four-state
-  run (`scan_shift.py`, `xcheck_netlist.py`);
-- the project's own checks, each seen to fail on a bad input;
-- coverage in CI on both levels;
-- the top routed with no routing and no antenna violation, and its GDS
-  with the eight banks merged; in its sign-off runs size, equiv, rtl, lvs,
-  drc, routing, grid, placement, macros, corners, sdc, gatesim, bench,
-  coverage, structure and crossings pass, setup meets (+20.0 ps at SS) and port skew meets at every
-  corner; its scan shift through all 17 chains passes.
+- the RTL of every unit at full size, frozen; the testbench with its
+  reference model, all runs passing on RTL, on the bank's synthesized and
+  final netlists, and on the top's synthesized and routed netlists
+  (sign-off's gatesim, 22 of 22);
+- both levels from synthesis to GDS with no routing and no antenna
+  violation, the top's GDS with the eight banks merged, and the bank's
+  views for the top at the typical, slow and fast corners, each written in
+  a session of its own from constraints without drivers;
+- a full sign-off run of each level; the bank passes 25 checks, among them
+  slack, clocks, rtl, equiv, gatesim, routing, drc, lvs, crossings, sdc,
+  coverage and mutants; the top passes size, equiv, rtl, lvs, routing,
+  grid, placement, macros, corners, sdc, gatesim, bench, coverage,
+  structure, crossings, power, exceptions, constrained, drc (310 of the
+  die's 1,548 windows) and clocks (which failed in the full run only on a
+  stale pending row, and passed alone once it was removed);
+- clock slew at both levels, since the top's far leaf sinks have leaf
+  buffers of their own and the bank's SRAM clock pins buffers of their own;
+- the project's own checks, each seen to fail on a bad input; scan shift
+  through every chain of both levels and the netlist four-state runs pass;
+- coverage in CI on both levels.
 
-Open (each stands in `signoff/pending` or below):
+Open (each stands in `signoff/pending`):
 
-- the top's sign-off misses (`runs/top_route.rst`): hold (-16.0 ps at SS,
-  repaired by the ECO stage), signal slew at 1,322 pins (0.521 ns at SS,
-  limit 0.32 ns), clock slew at one gated leaf (143.3 ps at TT), IR drop
-  (7.8%), and flat setup into the outer banks (-32.8 ps at SS); the full
-  sign-off of the top has run only in parts (every check, split over
-  four runs), and its hold ECO stage has not finished a run;
-- bank IR drop: 37.2% on VDD at the register file with the bank fed only
-  at the top's landing rows; `runs/bank_ir.rst` finds what meets 0.5% (both
-  rails on every landing row, M5 straps over every SRAM, two more landing
-  rows over the register file) at 84 M6 tracks over each bank;
-- the top's mutant score is 83% against the bar of 85%; the survivors need
-  a bit-position field in INJECT;
-- the top's own cell count (46,539 logic cells) is three times the
-  estimate of 16,000, because of the AW and W queue, the waiting lines and
-  the per-bank registers that the plan's review added; sign-off's size
-  check passes it against its ceiling of 48,000;
-- this session's layouts were built before the bank's checks were armed
-  after four cycles of reset (an assertion change, proven equivalent by
-  sign-off's equiv), and the top on the bank's views from before its SLVT
-  ECO, so `make` builds both levels again from their stamps.
+- top hold: -6.2 ps at SS on 6 endpoints and -1.2 ps at FF on one; the
+  flow repairs hold with a 15 ps margin on estimated wires, and the ECO
+  stage that would repair the rest on the extracted wires sends the whole
+  die through the detailed router again, which has not been run;
+- signal slew: the top at 75 pins (0.357 ns at SS, from 1,322 pins and
+  0.521 ns), the bank at 15 pins (0.343 ns); the bank's repair needs the
+  slew margin that the top's now has, which takes another build of both
+  levels;
+- IR drop: bank 37.1%, top 8.0%; `runs/bank_ir.rst` finds what meets the
+  bank's 0.5% (both rails on every landing row, M5 straps over every SRAM,
+  two more landing rows over the register file) at 84 M6 tracks over each
+  bank;
+- flat timing (setup -8.9 ps at SS on 4 top paths from `axi_wready`, hold
+  as sign-off's) and the clock arrival of the outer banks, 37 to 57 ps
+  after the top's mean where the target is 30 ps;
+- the top's mutant score is 83% against the bar of 85%; three survivors
+  show no difference at the ports under any stimulus found, and the two
+  syndrome compares need a bit-position field in INJECT;
+- the top's `levels` check, which needs a bank that passes its own run,
+  and its `record` check, which had no recorded figures of the top (see
+  `runs/signoff.csv`);
+- the top's own cell count is three times the estimate of 16,000, because
+  of the AW and W queue, the waiting lines and the per-bank registers that
+  the plan's review added; sign-off's size check passes it against its
+  ceiling of 48,000.
 
 ## Layout of the repository
 
