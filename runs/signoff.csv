@@ -17,3 +17,8 @@ tapir_bank,setup_slack_ns,0.018865
 tapir_bank,synth_cells,23022
 tapir_bank,timed_endpoints,19614
 tapir_bank,wire_length_um,186624
+tapir_rob,hold_slack_ns,-0.006197
+tapir_rob,period_ns,1.176
+tapir_rob,power_mw,218.656
+tapir_rob,setup_slack_ns,0.009917
+tapir_rob,synth_cells,50805

@@ -142,8 +142,9 @@ Open (each stands in `signoff/pending`):
   show no difference at the ports under any stimulus found, and the two
   syndrome compares need a bit-position field in INJECT;
 - the top's `levels` check, which needs a bank that passes its own run,
-  and its `record` check, which had no recorded figures of the top (see
-  `runs/signoff.csv`);
+  and its `record` check, which had no recorded figures of the top; the
+  top's size, slack and power figures of this run are now recorded in
+  `runs/signoff.csv` (`--only size,slack,power --record`);
 - the top's own cell count is three times the estimate of 16,000, because
   of the AW and W queue, the waiting lines and the per-bank registers that
   the plan's review added; sign-off's size check passes it against its
