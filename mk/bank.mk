@@ -103,8 +103,9 @@ $(BANK_ECO_STAMP): $(BANK_FINAL_STAMP)
 	touch $@
 
 # Views for the top, each corner in a session of its own: with several
-# loaded, the fast view would get the slow clock-to-output. The top reads
-# them from the views folder.
+# loaded, the fast view would get the slow clock-to-output. With them go
+# the mean insertion delays to the bank's registers. The top reads them
+# from the views folder.
 bank-views: $(BANK_VIEWS_STAMP)
 bank-abstract: bank-views
 $(BANK_VIEWS_STAMP): $(BANK_ECO_STAMP)
@@ -115,7 +116,9 @@ $(BANK_VIEWS_STAMP): $(BANK_ECO_STAMP)
 	done
 	mkdir -p $(BANK_WORK)/views
 	cp $(BANK_RESULTS)/tapir_bank.lef $(BANK_RESULTS)/tapir_bank_typ.lib \
-	  $(BANK_RESULTS)/tapir_bank_slow.lib $(BANK_RESULTS)/tapir_bank_fast.lib $(BANK_WORK)/views/
+	  $(BANK_RESULTS)/tapir_bank_slow.lib $(BANK_RESULTS)/tapir_bank_fast.lib \
+	  $(BANK_RESULTS)/tapir_bank_typ_clock.txt $(BANK_RESULTS)/tapir_bank_slow_clock.txt \
+	  $(BANK_RESULTS)/tapir_bank_fast_clock.txt $(BANK_WORK)/views/
 	touch $@
 
 # The CI flow, through global placement and its gate

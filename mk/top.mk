@@ -67,12 +67,13 @@ TOP_HASH_PLACE := $(call top_hash,$(TOP_HASH_FLOORPLAN) $(call top_section,Place
 	scan_chains.tcl detail_place.tcl parasitics.tcl) $(wildcard $(TOP_BANK_VIEWS)/tapir_bank_slow.lib \
 	$(TOP_BANK_VIEWS)/tapir_bank_fast.lib))
 TOP_HASH_CTS := $(call top_hash,$(TOP_HASH_PLACE) $(call top_section,Clock tree),flow/tapir_rob/cts_post.tcl \
-	flow/tapir_rob/clock_report.tcl)
+	flow/tapir_rob/clock_report.tcl $(wildcard $(TOP_BANK_VIEWS)/tapir_bank_slow_clock.txt))
 TOP_HASH_GROUTE := $(call top_hash,$(TOP_HASH_CTS) $(call top_section,Routing),flow/tapir_rob/global_route.tcl)
 TOP_HASH_ROUTE := $(call top_hash,$(TOP_HASH_GROUTE),/dev/null)
 TOP_HASH_FINAL := $(call top_hash,$(TOP_HASH_ROUTE) $(call top_section,Final),$(addprefix flow/tapir_rob/, \
 	final_report.tcl) $(wildcard $(TOP_BANK_GDS)))
-TOP_HASH_ECO := $(call top_hash,$(TOP_HASH_FINAL),flow/tapir_rob/eco.tcl)
+TOP_HASH_ECO := $(call top_hash,$(TOP_HASH_FINAL),flow/tapir_rob/eco.tcl \
+	$(wildcard $(TOP_BANK_VIEWS)/tapir_bank_fast_clock.txt))
 
 TOP_SYNTH_STAMP = $(TOP_STAMPS)/synth.$(TOP_HASH_SYNTH)
 TOP_FLOORPLAN_STAMP = $(TOP_STAMPS)/floorplan.$(TOP_HASH_FLOORPLAN)
@@ -176,10 +177,10 @@ $(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP) $(TOP_BANK_GDS)
 	for kind in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_route.$$kind; done
 	touch $@
 
-# Hold ECO on the routed top, in the flow variant eco, on the extracted
-# wires: repair, the new and resized cells legalized with the rest locked,
-# their nets routed again, then the final report and GDS, which replace the
-# base 6_final files. A top that meets hold is left as it is.
+# Timing ECO on the routed top, in the flow variant eco, on the extracted
+# wires: the bank clock pins trimmed, slew and hold repaired, the new and
+# resized cells legalized with the rest locked, their nets routed again,
+# then the final report and GDS, which replace the base 6_final files.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tapir_rob/eco
 top-eco: $(TOP_ECO_STAMP)
 $(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)

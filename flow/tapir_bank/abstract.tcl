@@ -34,6 +34,41 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner -library_name tapir_bank_$view_corner $::env(RESULTS_DIR)/tapir_bank_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tapir_bank.lef
 
+# Measure the insertion delay to the registers
+# The top balances each bank by the mean arrival at its registers, which
+# lies well above the middle of the view's shortest and longest clock tree
+# path (254 ps for the longest at the slow corner, against 162 ps for the
+# shortest, which ends at an SRAM). The clock pin is driven as in the top,
+# by a drive-4 buffer. A register's arrival is the middle of its early and
+# late arrival, as flat timing takes it.
+if {[string match 6_* $source_odb]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set count 0
+  set late_sum 0.0
+  set middle_sum 0.0
+  foreach pin [all_registers -clock_pins] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fake* $reference] || [string match ICG* $reference]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set late_sum [expr {$late_sum + $late}]
+    set middle_sum [expr {$middle_sum + ($late + $early) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "bank abstract: no register clock pins to measure"
+  }
+  set stream [open $::env(RESULTS_DIR)/tapir_bank_${view_corner}_clock.txt w]
+  puts $stream [format "registers %d" $count]
+  puts $stream [format "late %.2f" [expr {$late_sum / $count}]]
+  puts $stream [format "middle %.2f" [expr {$middle_sum / $count}]]
+  close $stream
+  puts [format "bank abstract: %d registers, mean insertion %.1f ps late and %.1f ps in the middle" \
+    $count [expr {$late_sum / $count}] [expr {$middle_sum / $count}]]
+}
+
 # Widen each obstruction to the bank's full height, from the west end of
 # its rows to the pin edge. The writer takes the box of the bank's shapes,
 # which leaves strips along the long edges where the top could route, and
@@ -54,4 +89,4 @@ set text [string replace $text $start $end $obstruction]
 set stream [open $::env(RESULTS_DIR)/tapir_bank.lef w]
 puts -nonewline $stream $text
 close $stream
-puts "bank abstract: wrote tapir_bank_$view_corner.lib and tapir_bank.lef"
+puts "bank abstract: wrote tapir_bank_$view_corner.lib, tapir_bank.lef and the insertion delay"

@@ -66,6 +66,12 @@ export LAYER_PARASITICS_FILE = flow/tapir_bank/parasitics.tcl
 # beyond the limit.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
+# The bank routed without a slew margin missed the 0.32 ns limit at sign-off
+# by 23 ps at 15 pins (the scan-out port buffer on its 50 fF load, and the
+# scan-enable pins of u_age), since the extracted wires are heavier than the
+# flow's estimate. Design repair keeps the top's margins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -81,8 +81,12 @@ proc tapir_clock_arrivals {members banks bank_latency} {
 
 # Add one delay buffer in front of a handle: at a clock gate's or a bank's
 # clock pin, or in front of the registers of a leaf net, not of the other
-# loads that the net may have. A bank's buffer stands at the near edge of
-# the top region, where the rows are.
+# loads that the net may have. A bank's buffers stand at the near edge of
+# the top region, where the rows are. The first one drives the wire to the
+# bank's pin, up to 150 um across the inner bank, so it is a drive-12
+# buffer, and later ones go in front of it. The delay of that wire is not
+# common to the bank's branches inside, and on a drive-4 buffer flat
+# timing missed hold inside the outer banks by 3 ps at the fast corner.
 proc tapir_clock_delay {handle members name} {
   lassign $handle kind object
   if {$kind eq "gate"} {
@@ -94,9 +98,20 @@ proc tapir_clock_delay {handle members name} {
     lassign [tapir_top_region_dbu] west east
     lassign [[$object findITerm clk] getAvgXY] found x y
     set x [expr {min(max($x, $west + 2000), $east - 2000)}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$object getName]/clk] \
-      -buffer_name $name -net_name $name \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set driver ""
+    foreach iterm [[[$object findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match clk_balance_* [$driver getName]]} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$driver getName]/A] \
+        -buffer_name $name -net_name $name -location $location
+    } else {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$object getName]/clk] \
+        -buffer_name $name -net_name $name -location $location
+    }
   } else {
     set pins [dict get $members $handle]
     lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y

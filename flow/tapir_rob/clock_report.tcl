@@ -24,20 +24,15 @@ if {$stage eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
 }
 puts "clock_report: $stage, $source"
 
-# The bank's insertion delay from its slow view: its registers arrive
-# between the shortest and the longest clock tree path after its clock pin,
-# and the middle of the two stands for them
-set view_file [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]
-set stream [open $view_file]
-set view [read $stream]
+# The bank's registers arrive its mean late insertion delay after its
+# clock pin, as the bank flow measured it on the routed bank
+set view_dir [file dirname [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]]
+set stream [open $view_dir/tapir_bank_slow_clock.txt]
+set text [read $stream]
 close $stream
-foreach side {min max} {
-  set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $side]
-  if {![regexp $pattern $view -> bank_$side]} {
-    error "clock_report: the bank's slow view gives no ${side}_clock_tree_path"
-  }
+if {![regexp -line {^late ([0-9.]+)$} $text -> bank_latency]} {
+  error "clock_report: tapir_bank_slow_clock.txt gives no late insertion delay"
 }
-set bank_latency [expr {($bank_min + $bank_max) / 2}]
 
 # Late and early arrival of the rising edge at a pin, in ps
 proc tapir_arrival {pin} {
@@ -82,8 +77,7 @@ puts [format "clock_report: sign-off's mean arrival, clk %.1f ps slow and %.1f p
 
 # Bank clock pins: the bank's registers see the pin's arrival plus the
 # bank's insertion delay
-puts [format "clock_report: bank insertion delay %.1f ps (slow view, %.1f to %.1f ps)" $bank_latency \
-  $bank_min $bank_max]
+puts [format "clock_report: bank insertion delay %.1f ps (late, slow corner)" $bank_latency]
 puts [format "clock_report: %-8s %9s %9s %9s" bank "pin ps" "regs ps" "vs top"]
 foreach bank {0 1 2 3 4 5 6 7} {
   lassign [tapir_arrival [get_pins u_bank$bank/clk]] late early

@@ -93,22 +93,19 @@ global_connect
 estimate_parasitics -placement
 
 # Balance the clk groups and the banks
-# The bank's registers arrive between its view's shortest and longest clock
-# tree path after its clock pin, so the middle of the two at the slow corner
-# stands for its insertion delay.
+# A bank's registers arrive its mean insertion delay after its clock pin,
+# as the bank flow measured it on the routed bank. The balance takes late
+# arrivals, so it takes the late mean too.
 source flow/tapir_rob/geometry.tcl
 source flow/tapir_rob/clock_balance.tcl
-set view_file [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]
-set stream [open $view_file]
-set view [read $stream]
+set view_dir [file dirname [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]]
+set stream [open $view_dir/tapir_bank_slow_clock.txt]
+set text [read $stream]
 close $stream
-foreach side {min max} {
-  set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $side]
-  if {![regexp $pattern $view -> bank_$side]} {
-    error "cts_post: the bank's slow view gives no ${side}_clock_tree_path"
-  }
+if {![regexp -line {^late ([0-9.]+)$} $text -> bank_late]} {
+  error "cts_post: tapir_bank_slow_clock.txt gives no late insertion delay"
 }
-tapir_clock_balance [expr {($bank_min + $bank_max) / 2}] 10.0
+tapir_clock_balance $bank_late 10.0
 
 # Delay clk_csr at its root until its registers' mean arrival matches that
 # of the clk registers at the slow corner, because the register clock is the

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 source $::env(FASTROUTE_TCL)
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/6_eco_start.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_eco_start.spef
@@ -11,38 +12,228 @@ puts "top eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-# Leave a top that already meets hold as it is
-# A repair here sends the whole die through the detailed router again
-# (about as long as the first route), so the stage runs only on a miss.
-if {[sta::worst_slack_cmd min] >= 0.0} {
-  set marker [open $::env(RESULTS_DIR)/6_eco_skipped w]
-  puts $marker [format "hold meets on the extracted wires (worst %.1f ps), no ECO" [sta::worst_slack_cmd min]]
-  close $marker
-  puts "top eco: hold meets, nothing to repair"
-  exit
-}
+report_check_types -max_slew -violators
 
 # Record every cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-# Repair hold on the extracted wires
-# A slew repair here as well (1,768 buffers, 5,565 nets to route again)
-# left the incremental global route running for over half an hour, so this
-# stage repairs hold alone.
+set rewired [dict create]
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Bank clock arrivals
+# The tree was balanced on placement estimates, where the wire across the
+# inner bank to an outer bank's clock pin runs on M5. It is routed on M6
+# and M7 over the bank, and the pins' extracted arrivals came out 9 to 58 ps
+# earlier than estimated, differently for each bank. Each bank's registers
+# are brought back to the top's mean by taking out or adding drive-4 delay
+# buffers in front of its clock pin, the count that leaves the smaller
+# offset over both corners. A register's arrival is the middle of its early
+# and late arrival, at each corner, as flat timing takes it.
+proc tapir_middle {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+set insertion [dict create]
+set view_dir [file dirname [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]]
+foreach corner {slow fast} {
+  set stream [open $view_dir/tapir_bank_${corner}_clock.txt]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^middle ([0-9.]+)$} $text -> value]} {
+    error "top eco: tapir_bank_${corner}_clock.txt gives no middle insertion delay"
+  }
+  dict set insertion $corner $value
+}
+
+set top_mean [dict create]
+foreach corner {slow fast} {
+  dict set top_mean $corner [mean_clock_arrival clk $corner]
+}
+puts [format "top eco: top registers at %.1f ps slow and %.1f ps fast, bank insertion %.1f and %.1f ps" \
+  [dict get $top_mean slow] [dict get $top_mean fast] [dict get $insertion slow] [dict get $insertion fast]]
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trimmed 0
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "tapir_bank"} {
+    continue
+  }
+  set name [$bank getName]
+
+  # Walk the delay buffers up from the clock pin
+  set chain {}
+  set net [[$bank findITerm clk] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clk_balance_* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+
+  if {[llength $chain] == 0} {
+    puts "top eco: $name has no delay buffers in front of its clock pin, left as it is"
+    continue
+  }
+
+  # Offsets and the delay of each buffer at both corners
+  set offset [dict create]
+  set stage [dict create]
+  foreach corner {slow fast} {
+    dict set offset $corner [expr {[tapir_middle $name/clk $corner] + [dict get $insertion $corner] \
+      - [dict get $top_mean $corner]}]
+    set delays {}
+    foreach buffer $chain {
+      lappend delays [expr {[tapir_middle [$buffer getName]/Y $corner] - [tapir_middle [$buffer getName]/A $corner]}]
+    }
+    dict set stage $corner $delays
+  }
+
+  # Pick the count: positive takes out buffers behind the one that drives
+  # the pin, negative adds buffers in front of it. A change must gain 2 ps.
+  set costs [dict create]
+  for {set count -2} {$count < [llength $chain]} {incr count} {
+    set cost 0.0
+    foreach corner {slow fast} {
+      set delays [dict get $stage $corner]
+      if {$count > 0} {
+        set shift [tcl::mathop::+ {*}[lrange $delays 1 $count]]
+      } elseif {$count < 0} {
+        set shift [expr {$count * [tcl::mathop::+ 0.0 {*}$delays] / max(1, [llength $delays])}]
+      } else {
+        set shift 0.0
+      }
+      set cost [expr {max($cost, abs([dict get $offset $corner] - $shift))}]
+    }
+    dict set costs $count $cost
+  }
+  set best 0
+  set best_cost [dict get $costs 0]
+  dict for {count cost} $costs {
+    if {$cost < $best_cost - 2.0} {
+      set best $count
+      set best_cost $cost
+    }
+  }
+  puts [format "top eco: %s registers %+.1f ps slow and %+.1f ps fast from the top, %d delay buffers, change %+d, leaves %.1f ps" \
+    $name [dict get $offset slow] [dict get $offset fast] [llength $chain] [expr {-$best}] $best_cost]
+
+  # Take out buffers: each one's loads move to its input net
+  for {set index 1} {$index <= $best} {incr index} {
+    set buffer [lindex $chain $index]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    dict set rewired [$input getName] 1
+    incr trimmed
+  }
+
+  # Add buffers in front of the one that drives the pin
+  set first [lindex $chain 0]
+  for {set index 0} {$index < -$best} {incr index} {
+    set input [[$first findITerm A] getNet]
+    lassign [$first getLocation] x y
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins [get_pins [$first getName]/A] -buffer_name clk_balance_trim -net_name clk_balance_trim \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+    set output [[$buffer findITerm Y] getNet]
+    $output setSigType CLOCK
+    dict set rewired [$input getName] 1
+    dict set rewired [$output getName] 1
+    incr trimmed
+  }
+}
+puts "top eco: $trimmed bank clock buffers taken out or added"
+
+# Repair slew, then hold, on the extracted wires
+# The flow repaired with a 20% slew margin on fitted wire estimates, and a
+# few dozen long nets still came out over the limit once extracted. Hold
+# was repaired with a 15 ps margin on the estimates.
+repair_design -slew_margin 10 -cap_margin 5 -verbose
+
+# Upsize the drivers of the slew misses that repair left
+# Most are inverters on the wires to an outer bank's pins, 150 to 230 um
+# over the inner bank, where no buffer can stand, and the repair does not
+# resize them. Each driver moves up its inverter or buffer sizes until its
+# net meets the limit with a 10% margin.
+proc tapir_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 5000
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack] \
+        && $slew > 0.9 * $limit} {
+      dict set pins $pin $limit
+    }
+  }
+  return $pins
+}
+
+set sizes {
+  INV {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+set upsized 0
+dict for {pin limit} [tapir_slew_misses] {
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(INV|BUF)(x[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> family size vt]} {
+    continue
+  }
+  set checked [list [get_pins $pin] [get_pins [$driver getName]/Y]]
+  set ladder [dict get $sizes $family]
+  foreach larger [lrange $ladder [expr {[lsearch $ladder $family$size] + 1}] end] {
+    set worst [tcl::mathfunc::max {*}[lmap checked_pin $checked {get_property $checked_pin slew_max}]]
+    if {$worst <= 0.9 * $limit} {
+      break
+    }
+    set stronger [[ord::get_db] findMaster ${larger}_ASAP7_75t_$vt]
+    if {$stronger eq "NULL"} {
+      continue
+    }
+    $driver swapMaster $stronger
+    incr upsized
+  }
+  puts [format "top eco: %s from %s to %s for %s" [$driver getName] $master [[$driver getMaster] getName] $pin]
+}
+puts "top eco: $upsized size steps on slew misses"
 repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
-report_check_types -max_slew -violators
+if {[sta::worst_slack_cmd max] < 0.0} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+}
+puts "top eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
 
-# Legalize with every unchanged cell locked, so that only new and resized
-# cells move and the rest of the routing stands
+# Legalize with every unchanged cell locked
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -57,32 +248,108 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Clear the wires of every net on a new, resized or moved cell
-set touched [dict create]
+# Clear the wires of the changed nets
+# A net is changed where one of its cells is new, resized or moved, or
+# where the bank clock trim rewired it. The signal nets of each changed
+# cell's neighbours in its row go too: on the first try the router found
+# no access point at a scan-enable pin beside a new hold buffer (DRT-1231).
+set changed {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
   }
+}
+set touched $rewired
+set reach [ord::microns_to_dbu 1.0]
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
     }
   }
 }
-dict for {name net} $touched {
+set rows [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach span [dict get $rows [$box yMin]] {
+    lassign $span low high
+    if {[$box xMax] >= $low && [$box xMin] <= $high} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+set cleared 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "top eco: rerouting [dict size $touched] nets"
+puts "top eco: [llength $changed] cells changed, wires of $cleared nets cleared"
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
-# Route, fill
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# Route the cleared nets with the flow's router settings
+# Where the router still finds a pin without an access point, that pin's
+# net loses its wires too and the route starts again.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {DRT-1231|does not have access point} $message]} {
+    error "top eco: detailed route failed: $message"
+  }
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "top eco: no pin named in: $message"
+  }
+  set pin [string map {\\ ""} $pin]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "top eco: no instance for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "top eco: attempt $attempt stopped at $pin, wires of [$net getName] cleared"
+}
+
+# Check antennas, fill
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
