@@ -13,6 +13,9 @@ estimate_parasitics -placement
 # gate reached 143 ps of slew at the typical corner). Every register or
 # clock gate more than 60 um from its leaf buffer gets a leaf buffer of its
 # own among its neighbours, and sinks within 20 um of each other share one.
+# A bank's clock pin is left to the balance below: a buffer at the pin,
+# over the channel, would only be legalized back into the top region,
+# after the balance had counted its wire.
 # The new buffer hangs on the net that feeds the old leaf buffer, so the
 # moved sinks keep about their arrival: a buffer after the leaf made them
 # 25 ps late, and hold repair stalled on a scan path into them.
@@ -41,7 +44,8 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
