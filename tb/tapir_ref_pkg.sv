@@ -133,6 +133,26 @@ package tapir_ref_pkg;
     return flipped;
   endfunction
 
+  // Classify the upsets of one 256-bit word as clean (0), corrected (1) or
+  // poisoned (2). Each of its two codewords takes at most two upsets.
+  function automatic int upset_outcome(input logic [255:0] flips);
+    int even_count;
+    int odd_count;
+    even_count = 0;
+    odd_count = 0;
+    for (int k = 0; k < 128; k++) begin
+      even_count += int'(flips[2*k]);
+      odd_count += int'(flips[2*k+1]);
+    end
+    if (even_count > 1 || odd_count > 1) begin
+      return 2;
+    end
+    if (even_count == 1 || odd_count == 1) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // one line as the model sees it
   class tapir_line;
     int unsigned seq;
@@ -165,6 +185,7 @@ package tapir_ref_pkg;
     longint b_cycle;
     int inject_mode;
     int inject_word;
+    logic [511:0] upset_flips;
     int stream_previous;
     int hash_previous;
     longint stream_ready;
@@ -201,6 +222,7 @@ package tapir_ref_pkg;
       this.b_cycle = 0;
       this.inject_mode = 0;
       this.inject_word = 0;
+      this.upset_flips = '0;
       this.stream_previous = -1;
       this.hash_previous = -1;
       this.stream_ready = -1;
@@ -215,11 +237,19 @@ package tapir_ref_pkg;
                        name(), tag, requests, translated, faulted, replay_due, replay_may, drop_may, presented);
     endfunction
 
+    // A poisoned word leaves as read, with its upsets still in it.
     function logic [511:0] expected_data();
+      logic [511:0] data;
+      data = line_data(seq);
       if (inject_mode == 3) begin
-        return flip_bits(line_data(seq), 3, inject_word);
+        data = flip_bits(data, 3, inject_word);
       end
-      return line_data(seq);
+      for (int w = 0; w < 2; w++) begin
+        if (upset_outcome(upset_flips[256*w +: 256]) == 2) begin
+          data[256*w +: 256] = data[256*w +: 256] ^ upset_flips[256*w +: 256];
+        end
+      end
+      return data;
     endfunction
 
     function logic [1:0] expected_user();
@@ -228,7 +258,24 @@ package tapir_ref_pkg;
       if (inject_mode == 3) begin
         user[inject_word] = 1'b1;
       end
+      for (int w = 0; w < 2; w++) begin
+        if (upset_outcome(upset_flips[256*w +: 256]) == 2) begin
+          user[w] = 1'b1;
+        end
+      end
       return user;
+    endfunction
+
+    // count the words that leave with a corrected error
+    function int corrected_words();
+      int count;
+      count = 0;
+      for (int w = 0; w < 2; w++) begin
+        if (((inject_mode == 1 || inject_mode == 2) && inject_word == w) || upset_outcome(upset_flips[256*w +: 256]) == 1) begin
+          count++;
+        end
+      end
+      return count;
     endfunction
   endclass
 
@@ -255,6 +302,7 @@ package tapir_ref_pkg;
     logic [7:0] command_stream[BANKS];
     int inject_mode[BANKS];
     int inject_word[BANKS];
+    logic [511:0] upsets[int unsigned];
     int unsigned last_write[logic [41:0]];
     int stream_last[int];
     int hash_last[int];
@@ -331,6 +379,10 @@ package tapir_ref_pkg;
         line.inject_mode = inject_mode[line.bank];
         line.inject_word = inject_word[line.bank];
         inject_mode[line.bank] = 0;
+      end
+      if (upsets.exists(seq)) begin
+        line.upset_flips = upsets[seq];
+        upsets.delete(seq);
       end
       if (command_open[line.bank] && command_drop[line.bank] && command_stream[line.bank] == stream) begin
         line.drop_may = 1;
@@ -670,8 +722,8 @@ package tapir_ref_pkg;
       end
       line = lines[seq];
       line.w_done = 1;
-      corrected = (line.inject_mode == 1 || line.inject_mode == 2) ? 1 : 0;
-      poisoned = line.poison ? 2 : (line.inject_mode == 3 ? 1 : 0);
+      corrected = line.corrected_words();
+      poisoned = $countones(line.expected_user());
       if (line.counter_ambiguous) begin
         slack.lines_out++;
         slack.ecc_corrected += corrected;
@@ -743,6 +795,11 @@ package tapir_ref_pkg;
       foreach (inject_mode[b]) begin
         inject_mode[b] = 0;
       end
+    endfunction
+
+    // take the SRAM upsets of a line not yet accepted
+    function void post_upsets(int unsigned seq, logic [511:0] flips);
+      upsets[seq] = flips;
     endfunction
 
     function void arm_injection(int bank, int mode, int word);

@@ -2022,6 +2022,98 @@ module tapir_rob_tb;
     end
   endtask
 
+  // offer a line with upsets in its stored words
+  function automatic void offer_upset(input int bank, input logic [511:0] flips);
+    logic [7:0] stream;
+    logic [511:0] data;
+    int unsigned seq;
+    seq = link_seq + link_queue.size() + (link_offering ? 1 : 0);
+    data = line_data(seq);
+    for (int w = 0; w < 2; w++) begin
+      if (flips[256*w +: 256] != '0 && !sram_upset_pkg::post(data[256*w +: 256], flips[256*w +: 256])) begin
+        fail($sformatf("no free upset slot for line %0d", seq));
+      end
+    end
+    model.post_upsets(seq, flips);
+    stream = bank_stream(bank, $urandom_range(31, 0));
+    offer(stream, next_vline(stream));
+  endfunction
+
+  // Pick two bits of one codeword. A poisoned word leaves as read, so the
+  // pair stays off bits 95:64 of word 0, which carry the line number.
+  function automatic logic [255:0] codeword_pair(input int word, input int parity);
+    logic [255:0] flips;
+    int first;
+    int second;
+    int columns;
+    columns = (word == 0) ? 112 : 128;
+    first = $urandom_range(columns - 1, 0);
+    second = (first + $urandom_range(columns - 1, 1)) % columns;
+    if (word == 0) begin
+      first = (first < 32) ? first : first + 16;
+      second = (second < 32) ? second : second + 16;
+    end
+    flips = '0;
+    flips[2 * first + parity] = 1'b1;
+    flips[2 * second + parity] = 1'b1;
+    return flips;
+  endfunction
+
+  // Upset every bit position once in every bank. Even banks take the even
+  // positions in word 0 and the odd ones in word 1, odd banks the reverse.
+  task automatic upset_singles();
+    logic [511:0] flips;
+    int column;
+    for (int batch = 0; batch < 16; batch++) begin
+      for (int step = 0; step < 8; step++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          column = 8 * batch + step;
+          flips = '0;
+          flips[2 * column + bank % 2] = 1'b1;
+          flips[256 + 2 * column + 1 - bank % 2] = 1'b1;
+          offer_upset(bank, flips);
+        end
+      end
+      drain($sformatf("single upsets, batch %0d", batch));
+      sram_upset_pkg::clear();
+    end
+    check_counters("single upsets");
+    progress("single upsets at all 256 bit positions of every bank corrected");
+  endtask
+
+  // Put two upsets in one codeword, which poisons the word, and two in
+  // adjacent bits, which fall in different codewords and are corrected.
+  task automatic upset_doubles();
+    logic [511:0] flips;
+    int word;
+    int column;
+    for (int round = 0; round < 4; round++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          word = (round + bank) % 2;
+          flips = '0;
+          case (kind)
+            0, 1: flips[256 * word +: 256] = codeword_pair(word, kind);
+            2: begin
+              column = $urandom_range(127, 0);
+              flips[256 * word + 2 * column] = 1'b1;
+              flips[256 * word + 2 * column + 1] = 1'b1;
+            end
+            default: begin
+              flips[256 * word +: 256] = codeword_pair(word, $urandom_range(1, 0));
+              flips[256 * (1 - word) + $urandom_range(255, 0)] = 1'b1;
+            end
+          endcase
+          offer_upset(bank, flips);
+        end
+      end
+      drain($sformatf("double upsets, round %0d", round));
+      sram_upset_pkg::clear();
+      check_counters($sformatf("double upsets, round %0d", round));
+    end
+    progress("double upsets poisoned, adjacent pairs corrected");
+  endtask
+
   task automatic run_ecc();
     logic [31:0] status;
     logic [7:0] stream;
@@ -2072,6 +2164,11 @@ module tapir_rob_tb;
     end
     ecc_line(3 + 2 * $urandom_range(2, 0), 3, 1, 1'b0);
     check_block_empty("ecc");
+
+    // upset the data SRAMs
+    upset_singles();
+    upset_doubles();
+    check_block_empty("upsets");
   endtask
 
   // The first line after an idle core reset, offered while the reset is

@@ -78,7 +78,7 @@ views and are estimates.
 | flat timing at SS and FF on extracted parasitics | setup -8.9 ps at SS on 4 endpoints (axi_wready into u_commit); hold -6.2 ps at SS, -3.1 ps at FF | `make flat-timing` | open |
 | scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains pass on the routed netlist | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
-| mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 83% and 95% | sign-off `mutants` | top open |
+| mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 90% and 95%, from `--only lock,design,bench,coverage,mutants` once the `ecc` run upset the data SRAMs | sign-off `mutants` | met |
 
 ## Status
 
@@ -119,7 +119,10 @@ Closed:
   buffers of their own and the bank's SRAM clock pins buffers of their own;
 - the project's own checks, each seen to fail on a bad input; scan shift
   through every chain of both levels and the netlist four-state runs pass;
-- coverage in CI on both levels.
+- coverage in CI on both levels;
+- the top's mutants at 27 of 30 (90%, control 19 of 20), since the `ecc`
+  run also upsets single and double bits at every position of the stored
+  words through the data SRAM model's upset table (`sram_upset_pkg`).
 
 Open (each stands in `signoff/pending`):
 
@@ -138,9 +141,6 @@ Open (each stands in `signoff/pending`):
 - flat timing (setup -8.9 ps at SS on 4 top paths from `axi_wready`, hold
   as sign-off's) and the clock arrival of the outer banks, 37 to 57 ps
   after the top's mean where the target is 30 ps;
-- the top's mutant score is 83% against the bar of 85%; three survivors
-  show no difference at the ports under any stimulus found, and the two
-  syndrome compares need a bit-position field in INJECT;
 - the top's `levels` check, which needs a bank that passes its own run,
   and its `record` check, which had no recorded figures of the top; the
   top's size, slack and power figures of this run are now recorded in
@@ -155,7 +155,7 @@ Open (each stands in `signoff/pending`):
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `models/` | behavioural models of the SRAM macros and the ICG cell |
+| `models/` | behavioural models of the SRAM macros and the ICG cell, with an upset table in the data SRAM's |
 | `tb/` | the testbench `tapir_rob_tb` and its reference model |
 | `tests/cases/` | directed cases for the `ordering` run, from the protocol models among others |
 | `tests/xcheck/` | the four-state reset check |
