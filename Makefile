@@ -46,7 +46,9 @@ synth: bank-synth top-synth
 
 bank: bank-views
 
-top: top-eco
+# The ECO stage (make top-eco) is left out: its route of the changed nets
+# ended with 1,188 violations (runs/level_clock_arrival.rst).
+top: top-final
 
 # Both levels to GDS, sign-off of each, and the project's own checks
 signoff: bank top

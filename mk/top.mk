@@ -72,7 +72,7 @@ TOP_HASH_GROUTE := $(call top_hash,$(TOP_HASH_CTS) $(call top_section,Routing),f
 TOP_HASH_ROUTE := $(call top_hash,$(TOP_HASH_GROUTE),/dev/null)
 TOP_HASH_FINAL := $(call top_hash,$(TOP_HASH_ROUTE) $(call top_section,Final),$(addprefix flow/tapir_rob/, \
 	final_report.tcl) $(wildcard $(TOP_BANK_GDS)))
-TOP_HASH_ECO := $(call top_hash,$(TOP_HASH_FINAL),flow/tapir_rob/eco.tcl \
+TOP_HASH_ECO := $(call top_hash,$(TOP_HASH_FINAL),flow/tapir_rob/eco.tcl flow/tapir_rob/eco_route.tcl \
 	$(wildcard $(TOP_BANK_VIEWS)/tapir_bank_fast_clock.txt))
 
 TOP_SYNTH_STAMP = $(TOP_STAMPS)/synth.$(TOP_HASH_SYNTH)
@@ -188,6 +188,7 @@ $(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	for kind in odb sdc spef; do cp $(TOP_RESULTS)/6_route.$$kind $(TOP_ECO_RESULTS)/6_eco_start.$$kind; done
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/tapir_rob/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/tapir_rob/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	if [ -f $(TOP_ECO_RESULTS)/6_eco_skipped ]; then cat $(TOP_ECO_RESULTS)/6_eco_skipped; else \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report && \
@@ -200,6 +201,6 @@ $(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)
 	touch $@
 
 # Picture of the routed top for the documents
-top-figure: $(TOP_ECO_STAMP)
+top-figure: $(TOP_FINAL_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/figures.tcl RUN_LOG_NAME_STEM=6_6_figure \
 		FIGURE_STAGE=route
