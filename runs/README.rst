@@ -299,3 +299,48 @@ records beside this file describe the runs that decided something.
      - 0
      - 
      - Second routed top
+   * - bank, slew margin, clock entry buffer
+     - GDS and sign-off
+     - +16.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 5,691 um2 with SRAMs (59.0%)
+     - Clock arrival across levels and the routed ECO
+   * - top, bank insertion measured, bank pins in the far-sink split
+     - clock tree (stopped)
+     - -93.4
+     - -124.5
+     - -24.7
+     - 
+     - not run
+     - 
+     - Clock arrival across levels and the routed ECO
+   * - top, bank insertion measured
+     - global route
+     - -1.1
+     - -1.1
+     - +13.5
+     - 0
+     - not run
+     - 
+     - Clock arrival across levels and the routed ECO
+   * - top, bank insertion measured
+     - full sign-off
+     - +5.6
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 11,265 um2 of cells (65.6% with the banks)
+     - Clock arrival across levels and the routed ECO
+   * - top, routed ECO
+     - ECO route (stopped at 1,188 violations)
+     - 
+     - 
+     - 
+     - 
+     - 1,188
+     - 
+     - Clock arrival across levels and the routed ECO

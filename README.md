@@ -47,38 +47,41 @@ failing on a bad input.
 
 ## Targets against results
 
-Every figure below comes from the layouts built from a clean build folder at
-this README's commit (`runs/top_second_route.rst`). Bank figures come from
-its full sign-off run, `signoff run signoff/tapir_bank.toml -j 4`: SIGNOFF
-FAIL, 25 checks passed, `electrical` failed by up to 23 ps of slew at 15
-pins, `ir` open. Top figures come from its full sign-off run,
-`signoff run signoff/tapir_rob.toml -j 8`: SIGNOFF FAIL, 23 checks passed,
-`clocks`, `levels` and `record` failed, `mutants`, `ir`, `slack` and
-`electrical` open. Its clocks check failed only on a stale pending row and
-passed when run again alone (`--only clocks`) after the row was removed.
-Nothing is signed off. Figures on SRAM paths rest on the kit's typical-only SRAM
-views and are estimates.
+Every figure below comes from the layouts built at commit 879ffd2 on a
+build folder whose bank and top stages were all redone
+(`runs/level_clock_arrival.rst`). The RTL and flow scripts that built them
+are those of this README's commit. Bank figures come from its full
+sign-off run, `signoff run signoff/tapir_bank.toml -j 10`: SIGNOFF OPEN, 27
+checks passed, `ir` open. Top figures come
+from its full sign-off run, `signoff run signoff/tapir_rob.toml -j 12`:
+SIGNOFF FAIL, 25 checks passed, `levels` and `record` failed, `ir`, `slack`
+and `electrical` open. `levels` failed because the bank's first run of this
+build failed `electrical` on a stale pending row; run again alone
+(`--only levels`) on the bank's second run, SIGNOFF OPEN with only `ir`
+open, it is open. `record` failed because 14 of the top's figures were not
+yet in `runs/signoff.csv`. Nothing is signed off. Figures
+on SRAM paths rest on the kit's typical-only SRAM views and are estimates.
 
 | Target (the specification's) | Measured | Where | State |
 |---|---|---|---|
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
-| commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency`; `check_targets.py` on the top's gate-level runs | met on RTL and on both levels' netlists |
-| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +18.4 ps; top routed: +9.9 ps | sign-off `slack` | met |
-| hold at FF | bank routed: +9.7 ps; top routed: -1.2 ps at 1 endpoint (-6.2 ps at 6 endpoints at SS) | sign-off `slack` | bank met; top open |
+| commit latency, 9 cycles or less, every bank | 6 on each of the eight banks | bench `latency`; `check_targets.py` on the gate-level runs of both levels | met on RTL and on both levels' netlists |
+| core clock 850 MHz at SS, 0.63 V, 100 C | bank routed: +16.4 ps; top routed: +5.6 ps; flat: +1.2 ps | sign-off `slack`, `make flat-timing` | met |
+| hold at FF | bank routed: +11.3 ps; top routed: +0.4 ps functional, -0.16 ps in shift mode at 1 endpoint; flat: -4.6 ps at 13 endpoints into `u_bank2` | sign-off `slack`, `make flat-timing` | bank met; top and flat open |
 | partition utilization 54% | 54.0% placed; 59.0% routed | `check_targets.py` | met at placement |
-| bank cells about 24,000 | 23,180 synthesized, 28,283 routed (ENTRIES = 26) | sign-off `size` | met |
+| bank cells about 24,000 | 23,180 synthesized, 28,312 routed (ENTRIES = 26) | sign-off `size` | met |
 | top's own cells about 16,000 (sign-off's ceiling 48,000 for 32,000 planned) | 46,539 logic cells (50,805 synthesized) | sign-off `size` | met against the ceiling; three times the estimate, see Status |
-| SLVT at most 35% of cells | bank 1.2%; top 12.5%; chip 4.1% | `check_targets.py` | met |
+| SLVT at most 35% of cells | bank 1.3%; top 12.8%; chip 4.1% | `check_targets.py` | met |
 | channels at most 10 um | 9.952 um between columns | `make check-targets` | met |
-| clock slew at TT, 60 ps at most | bank 25.6 ps; top 56.5 ps, 0 of 14,485 pins over | sign-off `clocks` | met |
-| clock arrival across levels, 30 ps from the top's mean | outer banks +37.4 to +47.6 ps at SS and +48.4 to +57.2 ps at FF; inner banks +17.2 to +32.6 ps | `check_targets.py` on flat timing | open |
+| clock slew at TT, 60 ps at most | bank 27.3 ps; top 45.7 ps, 0 of 14,485 pins over | sign-off `clocks` | met |
+| clock arrival across levels, 30 ps from the top's mean | every bank within at SS (-4.2 to +20.2 ps); at FF the inner banks and `u_bank6` +4.4 to +19.1 ps, `u_bank0`, `u_bank1` and `u_bank7` +40.4 to +42.6 ps | `check_targets.py` on flat timing | open |
 | static IR drop 2% (0.5% bank, 1.5% top) | bank 37.1% on VDD at the register file, fed at the top's landing points; top 8.0% on VDD at a bank's landing rows | sign-off `ir` | open |
-| signal slew, 0.32 ns | bank 0.343 ns at 15 pins; top 0.357 ns at 75 pins, at SS | sign-off `electrical` | open |
-| flat timing at SS and FF on extracted parasitics | setup -8.9 ps at SS on 4 endpoints (axi_wready into u_commit); hold -6.2 ps at SS, -3.1 ps at FF | `make flat-timing` | open |
-| scan shift through every chain | bank: 4 chains of 1117, 1117, 1117, 1116 pass; top: 17 chains pass on the routed netlist | `make scan-shift` | met |
+| signal slew, 0.32 ns | bank 0.294 ns, no pin over; top 0.376 ns at 54 pins, at SS | sign-off `electrical` | bank met; top open |
+| flat timing at SS and FF on extracted parasitics | setup +1.2 ps and hold +9.0 ps at SS; hold -4.6 ps at FF on 13 endpoints | `make flat-timing` | open |
+| scan shift through every chain | bank: 4 chains pass; top: 17 chains pass on the routed netlist | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
-| mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 90% and 95%, from `--only lock,design,bench,coverage,mutants` once the `ecc` run upset the data SRAMs | sign-off `mutants` | met |
+| mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 90% and 95% | sign-off `mutants` | met |
 
 ## Status
 
@@ -87,7 +90,9 @@ layout above was built from. The bank's RTL last changed there (its
 protocol checks arm after four cycles of reset) and the top's at 56f0e9d
 (an injection request written during a core reset is held until its bank
 leaves the reset). From now on an RTL change needs a reason from a report,
-a review or a failing test, and is named in its commit.
+a review or a failing test, and is named in its commit. The testbench and
+the data SRAM's model have changed since (an upset table that the `ecc`
+run fills), and the RTL has not.
 
 The outline: the bank is 130.344 x 80.184 um, sized for 54% utilization of
 the placed bank (`runs/bank_outline.rst`, `runs/bank_placement.rst`), with
@@ -103,20 +108,19 @@ Closed:
 - the RTL of every unit at full size, frozen; the testbench with its
   reference model, all runs passing on RTL, on the bank's synthesized and
   final netlists, and on the top's synthesized and routed netlists
-  (sign-off's gatesim, 22 of 22);
+  (sign-off's gatesim, 22 of 22 at each level);
 - both levels from synthesis to GDS with no routing and no antenna
   violation, the top's GDS with the eight banks merged, and the bank's
   views for the top at the typical, slow and fast corners, each written in
-  a session of its own from constraints without drivers;
-- a full sign-off run of each level; the bank passes 25 checks, among them
-  slack, clocks, rtl, equiv, gatesim, routing, drc, lvs, crossings, sdc,
-  coverage and mutants; the top passes size, equiv, rtl, lvs, routing,
-  grid, placement, macros, corners, sdc, gatesim, bench, coverage,
-  structure, crossings, power, exceptions, constrained, drc (310 of the
-  die's 1,548 windows) and clocks (which failed in the full run only on a
-  stale pending row, and passed alone once it was removed);
-- clock slew at both levels, since the top's far leaf sinks have leaf
-  buffers of their own and the bank's SRAM clock pins buffers of their own;
+  a session of its own from constraints without drivers, with the bank's
+  measured insertion delay at each corner;
+- a full sign-off run of each level; the bank passes every check but `ir`;
+  the top passes size, placement, structure, design, grid, crossings,
+  bench, equiv, coverage, rtl, macros, parasitics, corners, gatesim, power,
+  lvs, exceptions, clocks, constrained, sdc, mutants, routing, drc and
+  goals;
+- setup at both levels and in flat timing, functional hold at the top,
+  clock slew and port skew at both levels, signal slew in the bank;
 - the project's own checks, each seen to fail on a bad input; scan shift
   through every chain of both levels and the netlist four-state runs pass;
 - coverage in CI on both levels;
@@ -126,25 +130,25 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- top hold: -6.2 ps at SS on 6 endpoints and -1.2 ps at FF on one; the
-  flow repairs hold with a 15 ps margin on estimated wires, and the ECO
-  stage that would repair the rest on the extracted wires sends the whole
-  die through the detailed router again, which has not been run;
-- signal slew: the top at 75 pins (0.357 ns at SS, from 1,322 pins and
-  0.521 ns), the bank at 15 pins (0.343 ns); the bank's repair needs the
-  slew margin that the top's now has, which takes another build of both
-  levels;
+- top hold in shift mode: -0.16 ps at FF at one endpoint (`scan_in[4]` to
+  `u_bank2`); flat hold: -4.6 ps at FF at 13 endpoints from `u_ingress`
+  into `u_bank2`, which meet on the bank's views;
+- top signal slew: 0.376 ns at SS at 54 pins, mostly on wires from the
+  top region over an inner bank to an outer bank's pins;
+- the routed ECO (`make top-eco`), which was to repair the last two items
+  and trim the bank clocks on the extracted wires, left 1,188 routing
+  violations that its router did not work on, and is not part of
+  `make top`;
+- clock arrival across levels: the outer banks `u_bank0`, `u_bank1` and
+  `u_bank7` at +40 to +43 ps at FF, whose insertion in flat timing is 25 to
+  30 ps longer than the inner banks' because of the slow edge at their
+  clock pins;
 - IR drop: bank 37.1%, top 8.0%; `runs/bank_ir.rst` finds what meets the
   bank's 0.5% (both rails on every landing row, M5 straps over every SRAM,
   two more landing rows over the register file) at 84 M6 tracks over each
   bank;
-- flat timing (setup -8.9 ps at SS on 4 top paths from `axi_wready`, hold
-  as sign-off's) and the clock arrival of the outer banks, 37 to 57 ps
-  after the top's mean where the target is 30 ps;
-- the top's `levels` check, which needs a bank that passes its own run,
-  and its `record` check, which had no recorded figures of the top; the
-  top's size, slack and power figures of this run are now recorded in
-  `runs/signoff.csv` (`--only size,slack,power --record`);
+- the top's `levels` check, open while the bank's `ir` is open, and its
+  `record` check, which lacked 14 of the top's figures;
 - the top's own cell count is three times the estimate of 16,000, because
   of the AW and W queue, the waiting lines and the per-bank registers that
   the plan's review added; sign-off's size check passes it against its
