@@ -235,6 +235,7 @@ Not run or not checked
 
 - The ECO's result was not signed off or extracted, since its route did
   not finish clean.
-- ``runs/signoff.csv`` has the top's figures of this build only where the
-  recording run below finished before this record was written.
+- The top's figures in ``runs/signoff.csv`` come from a recording run of
+  the checks that measure them (``--only ... --record``), not from the full
+  run.
 - The power grid of both levels is unchanged, and ``ir`` was not worked on.

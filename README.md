@@ -147,8 +147,9 @@ Open (each stands in `signoff/pending`):
   bank's 0.5% (both rails on every landing row, M5 straps over every SRAM,
   two more landing rows over the register file) at 84 M6 tracks over each
   bank;
-- the top's `levels` check, open while the bank's `ir` is open, and its
-  `record` check, which lacked 14 of the top's figures;
+- the top's `levels` check, open while the bank's `ir` is open; its
+  figures of this build are now recorded in `runs/signoff.csv`
+  (`--only lock,design,bench,size,placement,routing,power,slack,exceptions,constrained,record --record`);
 - the top's own cell count is three times the estimate of 16,000, because
   of the AW and W queue, the waiting lines and the per-bank registers that
   the plan's review added; sign-off's size check passes it against its
