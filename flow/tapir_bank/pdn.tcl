@@ -65,6 +65,26 @@ foreach span $keepouts {
     }
   }
 }
+
+# Add two strap pairs along the pin edge
+# The port drivers stand in the last 10 um before the east edge. The
+# fourth build's bank sign-off put 454 cells over the drop limit there
+# (0.82% on VDD, 0.70% on VSS, x 120 to 129 um), reached over up to 3.5 um
+# of follow-pin rail east of the last regular pair (x 125.58 um), and
+# 2.7 um on each side of the one before it. One pair halfway between the
+# last two regular pairs and one as near the core's east edge as the
+# 0.54 um grid allows halve those distances.
+set core_x1 [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set last_step [expr {int(floor(($core_x1 - 0.3 - 0.312 - $core_x0 - $strap_offset) / $strap_step))}]
+foreach step [list [expr {$last_step - 10}] $last_step] {
+  if {$step % 10 == 0} {
+    incr step -1
+  }
+  set offset [expr {$strap_offset + $step * $strap_step}]
+  if {[lsearch $extra_pairs $offset] < 0 && [bank_pair_clear [expr {$core_x0 + $offset}] $keepouts]} {
+    lappend extra_pairs $offset
+  }
+}
 foreach offset $extra_pairs {
   puts [format "bank pdn: strap pair at x %.3f um" [expr {$core_x0 + $offset}]]
   add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 200 -offset $offset \
