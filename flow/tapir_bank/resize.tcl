@@ -4,3 +4,6 @@
 # and the resizer leaves a constant net alone, which would leave over 4,000
 # SE pins on one unbuffered net. The next step reads the constraints again.
 unset_case_analysis [get_ports scan_en]
+
+# Size the output drivers
+source flow/tapir_bank/port_drivers.tcl
