@@ -125,3 +125,24 @@ foreach {interface clock} {link_ clk xlat_ clk axi_ clk csr_ clk_csr} {
   puts [format "clock_report: %-8s %-8s %6d %+9.1f %+9.1f" $interface $clock [llength $offsets] \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
+
+# Worst register clock-pin edges at the slow corner
+# Sign-off holds every register clock pin to 60 ps at the typical corner,
+# which this session does not load. The slow corner's edge runs about a
+# quarter above it.
+set edges {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match u_bank* [get_full_name $pin]]} {
+    continue
+  }
+  lappend edges [list [get_property $pin slew_max] $pin]
+}
+puts "clock_report: worst register clock-pin edges at the slow corner"
+foreach entry [lrange [lsort -real -decreasing -index 0 $edges] 0 9] {
+  lassign $entry slew pin
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  puts [format "clock_report: %7.1f ps %s, net %s of %d pins from %s (%s)" $slew [get_full_name $pin] \
+    [get_full_name $net] [llength [get_pins -of_objects $net]] [get_full_name $driver] \
+    [get_property [get_cells -of_objects $driver] ref_name]]
+}
