@@ -34,6 +34,99 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner -library_name tapir_bank_$view_corner $::env(RESULTS_DIR)/tapir_bank_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tapir_bank.lef
 
+# Derate the input checks
+# write_timing_model ignores set_timing_derate, so the views' setup and
+# hold checks came out up to 37 ps optimistic against flat timing with the
+# 5% OCV of the constraints. This step comes before the clock pin gets its
+# driving cell below, which adds its own delay to every register's clock. Each input is timed from the clock pin with
+# and without the derates, and the difference goes into that pin's checks
+# in the view. With the derates removed, every check of the view must
+# equal the bank's own timing within 1 ps, or the view is not written.
+set period [get_property [get_clocks clk] period]
+set_input_delay 0 -clock clk [all_inputs -no_clocks]
+proc tapir_input_checks {period} {
+  set checks [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set setup [get_property $port slack_max_$edge]
+      set hold [get_property $port slack_min_$edge]
+      if {[string is double -strict $setup] && abs($setup) < 1e6} {
+        dict set checks $name setup_rising $edge [expr {$period - 35.0 - $setup}]
+      }
+      if {[string is double -strict $hold] && abs($hold) < 1e6} {
+        dict set checks $name hold_rising $edge [expr {-($hold + 8.0)}]
+      }
+    }
+  }
+  return $checks
+}
+set derated [tapir_input_checks $period]
+unset_timing_derate
+set plain [tapir_input_checks $period]
+
+# Read the view's checks, and write each one derated
+set view $::env(RESULTS_DIR)/tapir_bank_$view_corner.lib
+set stream [open $view r]
+set lines [split [read $stream] \n]
+close $stream
+set pin ""
+set type ""
+set edge ""
+set written {}
+set compared 0
+set worst_plain 0.0
+set worst_shift 0.0
+set mismatches {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+  } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
+    if {![dict exists $plain $pin $type $edge] || ![dict exists $derated $pin $type $edge]} {
+      lappend mismatches "$pin $type $edge: no path in the bank's own timing"
+    } else {
+      set own [dict get $plain $pin $type $edge]
+      set shift [expr {[dict get $derated $pin $type $edge] - $own}]
+      set worst_plain [expr {max($worst_plain, abs($value - $own))}]
+      set worst_shift [expr {max($worst_shift, $shift)}]
+      if {abs($value - $own) > 1.0} {
+        lappend mismatches [format "%s %s %s: view %.2f ps, bank %.2f ps" $pin $type $edge $value $own]
+      }
+      set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
+      incr compared
+    }
+    set edge ""
+  }
+  lappend written $line
+}
+puts [format "bank abstract: %d checks derated, by up to %.2f ps; the plain view is within %.3f ps of the bank" \
+  $compared $worst_shift $worst_plain]
+if {[llength $mismatches]} {
+  puts "bank abstract: [llength $mismatches] checks differ from the bank's own timing by over 1 ps:"
+  foreach mismatch [lrange $mismatches 0 19] {
+    puts "  $mismatch"
+  }
+  error "bank abstract: the $view_corner view does not match the bank's own timing"
+}
+if {$compared == 0} {
+  error "bank abstract: found no input check to derate in the $view_corner view"
+}
+set stream [open $view w]
+puts -nonewline $stream [join $written \n]
+close $stream
+
+# Restore the derates of the constraints for the insertion delay
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x21 */fakeregfile_32x46}]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+
 # Measure the insertion delay to the registers
 # The top balances each bank by the mean arrival at its registers, which
 # lies well above the middle of the view's shortest and longest clock tree
@@ -115,86 +208,4 @@ set text [string replace $text $start $end $obstruction]
 set stream [open $::env(RESULTS_DIR)/tapir_bank.lef w]
 puts -nonewline $stream $text
 close $stream
-# Derate the input checks
-# write_timing_model ignores set_timing_derate, so the views' setup and
-# hold checks came out up to 37 ps optimistic against flat timing with the
-# 5% OCV of the constraints. Each input is timed from the clock pin with
-# and without the derates, and the difference goes into that pin's checks
-# in the view. With the derates removed, every check of the view must
-# equal the bank's own timing within 1 ps, or the view is not written.
-set period [get_property [get_clocks clk] period]
-set_input_delay 0 -clock clk [all_inputs -no_clocks]
-proc tapir_input_checks {period} {
-  set checks [dict create]
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      set setup [get_property $port slack_max_$edge]
-      set hold [get_property $port slack_min_$edge]
-      if {[string is double -strict $setup] && abs($setup) < 1e6} {
-        dict set checks $name setup_rising $edge [expr {$period - 35.0 - $setup}]
-      }
-      if {[string is double -strict $hold] && abs($hold) < 1e6} {
-        dict set checks $name hold_rising $edge [expr {-($hold + 8.0)}]
-      }
-    }
-  }
-  return $checks
-}
-set derated [tapir_input_checks $period]
-unset_timing_derate
-set plain [tapir_input_checks $period]
-
-# Read the view's checks, and write each one derated
-set view $::env(RESULTS_DIR)/tapir_bank_$view_corner.lib
-set stream [open $view r]
-set lines [split [read $stream] \n]
-close $stream
-set pin ""
-set type ""
-set edge ""
-set written {}
-set compared 0
-set worst_plain 0.0
-set worst_shift 0.0
-set mismatches {}
-foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set type ""
-  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-  } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
-    if {![dict exists $plain $pin $type $edge] || ![dict exists $derated $pin $type $edge]} {
-      lappend mismatches "$pin $type $edge: no path in the bank's own timing"
-    } else {
-      set own [dict get $plain $pin $type $edge]
-      set shift [expr {[dict get $derated $pin $type $edge] - $own}]
-      set worst_plain [expr {max($worst_plain, abs($value - $own))}]
-      set worst_shift [expr {max($worst_shift, $shift)}]
-      if {abs($value - $own) > 1.0} {
-        lappend mismatches [format "%s %s %s: view %.2f ps, bank %.2f ps" $pin $type $edge $value $own]
-      }
-      set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
-      incr compared
-    }
-    set edge ""
-  }
-  lappend written $line
-}
-puts [format "bank abstract: %d checks derated, by up to %.2f ps; the plain view is within %.3f ps of the bank" \
-  $compared $worst_shift $worst_plain]
-if {[llength $mismatches]} {
-  puts "bank abstract: [llength $mismatches] checks differ from the bank's own timing by over 1 ps:"
-  foreach mismatch [lrange $mismatches 0 19] {
-    puts "  $mismatch"
-  }
-  error "bank abstract: the $view_corner view does not match the bank's own timing"
-}
-if {$compared == 0} {
-  error "bank abstract: found no input check to derate in the $view_corner view"
-}
-set stream [open $view w]
-puts -nonewline $stream [join $written \n]
-close $stream
-
 puts "bank abstract: wrote tapir_bank_$view_corner.lib, tapir_bank.lef and the insertion delay"
