@@ -77,10 +77,12 @@ pin:
 
 The bank's timing views are written without the input drivers and loads,
 because the timing model would count them into every arc. The top's own
-timing puts its real drivers and wires on the views' pins. The bank's flow
-sizes its output drivers at 92 fF instead of 50 fF, so that the far end of
-an outer bank's longest wires stays under the slew limit (:doc:`spec`,
-Wires across the inner banks). The budgets and sign-off keep 50 fF.
+timing puts its real drivers and wires on the views' pins. The views' input
+checks carry the 5% derates, which the timing model leaves out. The bank's
+flow sizes its output drivers for 100 ps at 92 fF instead of the slew limit
+at 50 fF, so that the far end of an outer bank's longest wires stays under
+the limit (:doc:`spec`, Wires across the inner banks). The budgets and
+sign-off keep 50 fF.
 
 Clock insertion
 ---------------

@@ -446,8 +446,13 @@ Flat timing across the levels
      - After ``write_timing_model``, time every input pin for setup and
        hold, rise and fall, with the derates in the same session, write
        those figures into the view, and fail the view build where a view
-       check differs by more than 1 ps. Open, not built. This is the main
-       cause of the flat hold miss into ``u_bank2``.
+       check differs by more than 1 ps. In the design
+       (``flow/tapir_bank/abstract.tcl``): every plain check is compared
+       with the bank's own timing (within 0.001 ps on the fifth build), and
+       the derated difference, up to 39.3 ps at SS and 25.9 ps at FF, is
+       added to each pin's checks. The comparison stopped the first view
+       build, whose clock pin still had its driving cell (all 1,904 checks
+       off by 3.8 to 4.2 ps).
      - ``make flat-timing`` at SS and FF in both modes; the top's sign-off
        ``slack`` at FF in both modes
    * - T2

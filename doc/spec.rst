@@ -602,6 +602,14 @@ about 8 ps plus a slope for each fF, so the load that forces 0.195 ns at
 About 120 nets, the 5% whose wire alone takes 0.25 ns or more, can still
 miss at the far end whatever drives them.
 
+The 92 fF load alone did not size the drivers. The bank's repair found all
+463 output pins over a port limit and resized only four of their buffers,
+so the far end of the fourth build reached 0.525 ns. The bank's flow
+therefore sizes every output buffer itself before the placement repair
+(``flow/tapir_bank/port_drivers.tcl``), up its sizes until its pin meets
+100 ps at 92 fF on the placement estimate, which leaves the wire's own
+share the whole of the far end's margin.
+
 The top sizes its own drivers of these wires after global route
 (``flow/tapir_rob/size_long_nets.tcl``). Every net that crosses an inner
 bank, or reaches a bank pin from farther than a bank's width, must meet
@@ -697,6 +705,9 @@ The bank's grid ends at M5, and its M5 straps are the bank's power pins:
 - one more full-height pair beside each macro halo, at x 40.26 and
   88.86 um, where the regular pitch would leave the cells along the halo up
   to 5 um from a strap;
+- two more pairs along the pin edge, at x 122.88 and 128.28 um, where the
+  output drivers stand, so that no cell there is more than about 1.4 um of
+  follow-pin rail from a strap;
 - over each SRAM, M5 pairs every 0.54 um on the same grid over the macro's
   full height, with a V4 via at every M4 power bar of the macro.
 
@@ -793,7 +804,12 @@ Timing across the levels
 The bank's port budgets must hold in all eight placements (see `Bank
 interface`_ and :doc:`budgets`). The bank is timed alone against them, and
 the timing views that the top is built against are written once for each
-corner from the functional constraints. Their ``scan_in`` pins carry setup
+corner from the functional constraints, each in a session with that corner
+alone. The timing model leaves out the 5% derates, so the view step times
+every input from the clock pin with and without them and adds the
+difference to that pin's setup and hold checks (up to 39 ps at SS and
+26 ps at FF). It stops where a check of the plain view differs from the
+bank's own timing by more than 1 ps. Their ``scan_in`` pins carry setup
 and hold checks, because the scan input check of the ASAP7 SDFH cell is not
 conditioned on the scan enable. The top's flow repairs against one
 constraint file that leaves ``scan_en`` and the scan inputs free, so that

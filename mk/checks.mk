@@ -87,3 +87,9 @@ check-scripts-fail:
 	$(call expect_failure,landing_ir,the small IR case with 3 mA of the bank at one VDD landing point, \
 	  $(call landing_case,concentrated),over 2%)
 	@echo "check-scripts-fail: PASS, every check failed on its bad input"
+
+# IR-drop maps of both levels' sign-off runs, red at each level's limit
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_map.py build/signoff/tapir_bank/ir doc/figures/tapir_bank_ir.png --limit 0.5 --bin-um 1 --scale 4
+	python3 scripts/ir_map.py build/signoff/tapir_rob/ir doc/figures/tapir_rob_ir.png --limit 1.5 --bin-um 4 --scale 2
