@@ -2,6 +2,7 @@
 # Drop of both levels at the bank landing points
 
 import argparse
+import itertools
 import os
 import re
 import subprocess
@@ -17,6 +18,9 @@ LIMIT_PCT = 2.0
 NODE_SNAP_UM = 1.0
 CURRENT_TOLERANCE = 0.02
 AGREEMENT_MV = 1.0
+KIRCHHOFF_TOLERANCE = 0.002
+NEGLIGIBLE_VOLTS = 1e-6
+SAME_UM = 1e-4
 
 # How the drop at a landing point is put together
 #
@@ -26,20 +30,29 @@ AGREEMENT_MV = 1.0
 # each bank's current from the middle of every M5 pin strap of the bank,
 # spread over all of them, so its landing rows carry the wrong current.
 #
-# 1. The top's own drop is taken where the row meets the nearest M7 strap
-#    of the rail (the V6 via, node C). The top's voltage map holds
-#    instance terminals only, one per bank and rail, so the drop at C is
-#    worked back from the bank's terminal through the top run's own
-#    currents: along the M5 strap from its middle to the landing node N
-#    next to C, up the V5 via at N and along the row from N to C. This is
-#    done from both sides of C where a landing node lies on both, and the
-#    two must agree.
-# 2. The row from C to the landing point P then carries the bank's current
-#    at P: I x (R_V6 / cuts at C + R_M6 x |x_C - x_P| / width + R_V5 / cuts
-#    at P). This ignores the share that P draws from the strap on its far
-#    side, which lowers the drop, and the current of other landing points
-#    on the same stretch of row, which raises it.
-# 3. The bank's own worst drop, from its voltage map, is added.
+# 1. Each landing point P lies on an M6 row of its rail, which is fed from
+#    M7 through the V6 vias that the database holds on that row. The rows,
+#    the V5 and V6 vias and their cuts are all read from the database.
+# 2. The top's own drop is taken at the M7 end of each V6 via of the row
+#    (node C). The top's voltage map holds instance terminals only, one per
+#    bank and rail, so the drop at C is worked back from the bank's
+#    terminal through the top run's own currents: along the M5 pin strap
+#    from its middle to a landing node N, up the V5 via at N, along the row
+#    from N to C and up the V6 via. The current map holds magnitudes only,
+#    so the direction in each piece is taken from the currents at each
+#    node, which must add up to zero. This is done from the landing nodes
+#    on both sides of C, and the results must agree.
+# 3. The row is then worked out again with the bank's currents. It is a
+#    chain of M6 pieces between its V6 vias and landing points, each V6 via
+#    tied to its node C at the top's drop there, and each landing point
+#    drawing the bank's current. P thus draws from the V6 vias on both
+#    sides, and the other landing points of the row add their share. The
+#    V5 via at P adds the bank's current at P times its resistance.
+# 4. The bank's own worst drop, from its voltage map, is added.
+#
+# M7 and the layers above still carry the top run's spread current, so the
+# extra drop in M7 above a register file that draws more than its share is
+# not counted.
 #
 # Resistances are those of the top's IR run (its NET.tcl), which sign-off
 # takes from the kit's technology LEF or, where the LEF has none, from its
@@ -53,6 +66,11 @@ set db [odb::dbDatabase_create]
 odb::read_db $db $::env(LANDING_ODB)
 set block [[$db getChip] getBlock]
 puts "LANDING UNITS [$block getDbUnitsPerMicron]"
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts "LANDING LAYER [$layer getName] [$layer getPitch]"
+  }
+}
 set margin [expr {20 * [$block getDbUnitsPerMicron]}]
 set boxes {}
 set master ""
@@ -144,7 +162,7 @@ def need(path, what):
 # Top layout
 
 def read_layout_lines(lines, source):
-    layout = {"banks": {}, "pins": [], "wires": [], "vias": []}
+    layout = {"banks": {}, "pitches": {}, "pins": [], "wires": [], "vias": []}
     units = None
     ended = False
     for line in lines:
@@ -154,6 +172,8 @@ def read_layout_lines(lines, source):
         kind = fields[1] if len(fields) > 1 else ""
         if kind == "UNITS" and len(fields) == 3:
             units = float(fields[2])
+        elif kind == "LAYER" and len(fields) == 4:
+            layout["pitches"][fields[2]] = float(fields[3])
         elif kind == "BANK" and len(fields) == 10:
             layout["banks"][fields[2]] = (fields[3], [float(value) for value in fields[4:]])
         elif kind == "PIN" and len(fields) == 8:
@@ -168,8 +188,12 @@ def read_layout_lines(lines, source):
             raise CheckFailure(f"unread line in {source}: {line.strip()}")
     if not ended or not units:
         raise CheckFailure(f"{source} holds no complete layout")
+    for layer in ("M5", "M6", "M7"):
+        if layout["pitches"].get(layer, 0) <= 0:
+            raise CheckFailure(f"{source} gives no routing pitch for {layer}")
 
     # Convert to um
+    layout["pitches"] = {layer: value / units for layer, value in layout["pitches"].items()}
     layout["banks"] = {name: (orient, [value / units for value in numbers])
                        for name, (orient, numbers) in layout["banks"].items()}
     layout["pins"] = [(net, layer, [value / units for value in box]) for net, layer, box in layout["pins"]]
@@ -219,6 +243,28 @@ def inside(box, x, y, slack=1e-4):
     return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
 
 
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def rows_of(wires):
+    """The M6 rows of one rail: wires of one height joined where they touch."""
+    heights = {}
+    for box in wires:
+        heights.setdefault((box[1], box[3]), []).append((box[0], box[2]))
+    rows = []
+    for (bottom, top), spans in heights.items():
+        spans.sort()
+        left, right = spans[0]
+        for start, end in spans[1:]:
+            if start > right + SAME_UM:
+                rows.append([left, bottom, right, top])
+                left = start
+            right = max(right, end)
+        rows.append([left, bottom, right, top])
+    return rows
+
+
 # Sign-off's IR runs
 
 def run_settings(folder, net):
@@ -248,8 +294,12 @@ def total_current(folder, net, volts):
     return power / volts
 
 
+def key_of(value):
+    return round(float(value) * 10000)
+
+
 def node(layer, x, y):
-    return (layer, round(float(x) * 10000), round(float(y) * 10000))
+    return (layer, key_of(x), key_of(y))
 
 
 def read_currents(path, layers, keep=None):
@@ -317,7 +367,7 @@ def landing_currents(graph, points):
             by_strap.setdefault(key[1], []).append(key)
     found = []
     for x, y in points:
-        candidates = by_strap.get(round(x * 10000), [])
+        candidates = by_strap.get(key_of(x), [])
         if not candidates:
             raise CheckFailure(f"the bank's run has no M5 node on the strap at x = {x:.3f} um")
         nearest = min(candidates, key=lambda key: abs(key[2] / 10000 - y))
@@ -328,72 +378,205 @@ def landing_currents(graph, points):
     return found
 
 
-# The top's drop at a crossing
+# The top's run at a crossing
 
-def m6_row_walk(graph, start, first, ohms_per_um):
-    """Walk the row from the crossing to the first landing node: (landing M6 node, drop) or None."""
-    previous, current = start, first
-    drop = 0.0
-    while True:
-        length = abs(current[1] - previous[1]) / 10000
-        drop += graph[previous][current] * ohms_per_um * length
-        neighbours = graph[current]
-        if any(key[0] == "M5" for key in neighbours):
-            return current, drop
-        onward = [key for key in neighbours if key[0] == "M6" and key[2] == start[2] and key != previous]
-        if any(key[0] == "M7" for key in neighbours) or len(onward) != 1:
-            return None
-        previous, current = current, onward[0]
+class NoPath(Exception):
+    pass
 
 
-def m5_strap_drop(graph, start, sink_y, ohms_per_um):
-    """Drop along the bank's M5 pin strap from a landing node to the node where the top draws the bank's current."""
-    drop = 0.0
-    current = start
-    target = round(sink_y * 10000)
-    while current[2] != target:
-        step = [key for key in graph[current] if key[0] == "M5" and key[1] == current[1]
-                and abs(key[2] - target) < abs(current[2] - target)]
-        if not step:
-            return None
-        following = min(step, key=lambda key: abs(key[2] - target))
-        drop += graph[current][following] * ohms_per_um * abs(following[2] - current[2]) / 10000
-        current = following
-    return drop
+class TopRun:
+    """The top run's current map over the banks, with the resistance of each of its pieces."""
 
+    def __init__(self, graph, ohms, pitches, rows, vias, pins, drops):
+        self.graph = graph
+        self.ohms = ohms
+        self.rows = rows
+        self.pins = pins
+        self.drops = drops
 
-def crossing_drop(graph, crossing, terminal_drop, straps, ohms, width, landing_vias):
-    """The top run's drop at a row's V6 via, worked back from the bank terminal on each side; or why not."""
-    tops = [key for key in graph.get(crossing, {}) if key[0] == "M6"]
-    if not tops:
-        return "the top's run has no V6 via there"
-    start = tops[0]
-    estimates = []
-    for first in [key for key in graph[start] if key[0] == "M6" and key[2] == start[2]]:
-        walked = m6_row_walk(graph, start, first, ohms["M6"] / width)
-        if walked is None:
-            continue
-        landing, row_drop = walked
+        # The solver merges the nodes of a wire that lie within ten routing
+        # pitches (10 um at most) of each other, so a via's node in the
+        # current map can stand up to half that away from the via.
+        self.reach = {layer: min(10.0, 10 * pitch) / 2 + SAME_UM for layer, pitch in pitches.items()}
+
+        # Index the narrow side of each via, which keeps the via's own x
+        self.columns = {}
+        for key in graph:
+            if key[0] in ("M5", "M7"):
+                self.columns.setdefault((key[0], key[1]), []).append(key)
+        self.cuts = {}
+        for layer, narrow in (("V5", "M5"), ("V6", "M7")):
+            for cuts, box in vias[layer]:
+                x, y = centre(box)
+                self.cuts.setdefault((narrow, key_of(x)), []).append((y, cuts))
+
+    def column(self, layer, x, low, high):
+        return [key for key in self.columns.get((layer, key_of(x)), []) if low - SAME_UM <= key[2] / 10000 <= high + SAME_UM]
+
+    def resistance(self, first, second):
+        lower, upper = sorted((first, second), key=lambda key: key[0])
+        x, y = lower[1] / 10000, lower[2] / 10000
+        if lower[0] == upper[0] == "M6":
+            row = [row for row in self.rows if inside(row, x, y) and inside(row, upper[1] / 10000, y)]
+            if not row:
+                raise NoPath(f"the top's run has an M6 piece off the rows at ({x:.3f}, {y:.3f})")
+            return self.ohms["M6"] * abs(upper[1] - lower[1]) / 10000 / (row[0][3] - row[0][1])
+        if lower[0] == upper[0] == "M5":
+            pin = [box for box, _ in self.pins if inside(box, x, y)]
+            if not pin:
+                raise NoPath(f"the top's run has an M5 piece off the bank's pins at ({x:.3f}, {y:.3f})")
+            return self.ohms["M5"] * abs(upper[2] - lower[2]) / 10000 / (pin[0][2] - pin[0][0])
+        if (lower[0], upper[0]) in (("M5", "M6"), ("M6", "M7")):
+            layer, narrow = ("V5", lower) if lower[0] == "M5" else ("V6", upper)
+            y = narrow[2] / 10000
+            cuts = sum(count for via_y, count in self.cuts.get((narrow[0], narrow[1]), [])
+                       if abs(via_y - y) <= self.reach[narrow[0]])
+            if not cuts:
+                raise NoPath(f"the top's run has a {layer} via at ({narrow[1] / 10000:.3f}, {y:.3f}) "
+                             "that the database does not hold")
+            return self.ohms[layer] / cuts
+        raise NoPath(f"the top's run joins {first[0]} and {second[0]} at ({x:.3f}, {y:.3f})")
+
+    def direction(self, previous, middle, following, sign):
+        """Direction of the current from middle to following, given that from previous to middle (+1 along the path)."""
+        edges = self.graph[middle]
+        others = [amperes for key, amperes in edges.items() if key not in (previous, following)]
+        if len(others) > 8:
+            raise NoPath(f"the top's run has {len(edges)} pieces at one node ({middle[1] / 10000:.3f}, "
+                         f"{middle[2] / 10000:.3f})")
+        tolerance = KIRCHHOFF_TOLERANCE * sum(edges.values()) + 1e-12
+        found = set()
+        for onward in (1, -1):
+            for signs in itertools.product((1, -1), repeat=len(others)):
+                residue = (sign * edges[previous] - onward * edges[following]
+                           + sum(value * amperes for value, amperes in zip(signs, others)))
+                if abs(residue) <= tolerance:
+                    found.add(onward)
+        if len(found) == 1:
+            return found.pop()
+        if found and edges[following] * self.resistance(middle, following) < NEGLIGIBLE_VOLTS:
+            return sign
+        where = f"({middle[0]} {middle[1] / 10000:.3f}, {middle[2] / 10000:.3f})"
+        if not found:
+            raise NoPath(f"the top run's currents do not add up at {where}")
+        raise NoPath(f"the direction of the top run's current at {where} is not decided by its currents")
+
+    def strap_path(self, landing):
+        """M5 nodes from a landing node along its pin strap to the middle, where the top draws the bank's current."""
         x, y = landing[1] / 10000, landing[2] / 10000
-        bottom = node("M5", x, y)
-        cuts = [count for count, via in landing_vias if inside(via, x, y)]
-        strap = [box for box in straps if inside(box, x, y)]
-        if bottom not in graph[landing] or not cuts or not strap:
-            continue
-        via_drop = graph[landing][bottom] * ohms["V5"] / cuts[0]
+        pin = [(box, bank) for box, bank in self.pins if inside(box, x, y)]
+        if not pin:
+            raise NoPath(f"the top's V5 via at ({x:.3f}, {y:.3f}) lands on no pin of a bank")
+        box, bank = pin[0]
+        middle = (box[1] + box[3]) / 2
+        strap = sorted(self.column("M5", x, box[1], box[3]), key=lambda key: key[2])
+        sink = min(strap, key=lambda key: abs(key[2] / 10000 - middle))
+        if abs(sink[2] / 10000 - middle) > self.reach["M5"]:
+            raise NoPath(f"the top's run has no node at the middle of the pin strap at x = {x:.3f} um")
+        path = [landing]
+        step = 1 if sink[2] > landing[2] else -1
+        for key in strap[strap.index(landing) + step::step] if sink != landing else []:
+            if key not in self.graph[path[-1]]:
+                raise NoPath(f"the top's run breaks the pin strap at x = {x:.3f} um")
+            path.append(key)
+            if key == sink:
+                break
+        return path, bank
 
-        # The top's run draws the bank's current at the middle of each pin strap.
-        left, bottom_y, right, top_y = strap[0]
-        strap_drop = m5_strap_drop(graph, bottom, (bottom_y + top_y) / 2, ohms["M5"] / min(right - left, top_y - bottom_y))
-        if strap_drop is None:
-            continue
-        estimates.append(terminal_drop - strap_drop - via_drop - row_drop)
-    if not estimates:
-        return "no landing node next to the crossing leads to the bank's terminal in the top's run"
-    if max(estimates) - min(estimates) > AGREEMENT_MV / 1000:
-        return (f"the top's run gives {' and '.join(f'{value * 1e3:.2f}' for value in estimates)} mV from the two sides "
-                f"of the crossing, so its grid does not follow the row model")
-    return max(estimates)
+    def path_drop(self, path):
+        """The drop from the first node of a path to its last, with the direction of each piece."""
+        drop = 0.0
+        sign = 1  # down the V6 via
+        for index in range(len(path) - 1):
+            if index:
+                sign = self.direction(path[index - 1], path[index], path[index + 1], sign)
+            drop += sign * self.graph[path[index]][path[index + 1]] * self.resistance(path[index], path[index + 1])
+        if sign < 0:
+            raise NoPath("the top run's current flows out of the bank's pin")
+        return drop
+
+    def crossing(self, via):
+        """The top run's drop at the M7 end of a V6 via, from each landing node beside it; or why not."""
+        x, y = centre(via)
+        tops = [key for key in self.column("M7", x, y - self.reach["M7"], y + self.reach["M7"])
+                if any(other[0] == "M6" for other in self.graph[key])]
+        if not tops:
+            return "the top's run has no V6 via there"
+        top = min(tops, key=lambda key: abs(key[2] / 10000 - y))
+        start = min((key for key in self.graph[top] if key[0] == "M6"),
+                    key=lambda key: abs(key[1] / 10000 - x) + abs(key[2] / 10000 - y))
+
+        # Walk the row each way to the first landing node
+        routes = [[top, start]]
+        for first in [key for key in self.graph[start] if key[0] == "M6" and key[2] == start[2]]:
+            route = [top, start, first]
+            while not any(key[0] == "M5" for key in self.graph[route[-1]]):
+                onward = [key for key in self.graph[route[-1]]
+                          if key[0] == "M6" and key[2] == start[2] and key != route[-2]]
+                if any(key[0] == "M7" for key in self.graph[route[-1]]) or len(onward) != 1:
+                    route = None
+                    break
+                route.append(onward[0])
+            if route:
+                routes.append(route)
+        estimates = []
+        reasons = []
+        for route in routes:
+            for landing in [key for key in self.graph[route[-1]] if key[0] == "M5"]:
+                try:
+                    strap, bank = self.strap_path(landing)
+                    if bank not in self.drops:
+                        raise NoPath(f"{bank} has no terminal in the top's voltage map")
+                    estimates.append(self.drops[bank] - self.path_drop(route + strap))
+                except NoPath as reason:
+                    reasons.append(str(reason))
+        if not estimates:
+            return reasons[0] if reasons else "no landing node next to the crossing leads to a bank's pin in the top's run"
+        if max(estimates) - min(estimates) > AGREEMENT_MV / 1000:
+            return (f"the top's run gives {', '.join(f'{value * 1e3:.2f}' for value in estimates)} mV from the "
+                    f"landing nodes beside the crossing, more than {AGREEMENT_MV:g} mV apart")
+        return max(estimates), max(estimates) - min(estimates), len(estimates)
+
+
+# The row with the bank's currents
+
+def solve_row(nodes, ohms_per_um):
+    """Drops along a row: nodes sorted by x, each [x, amperes drawn, (drop, ohms) of its feed or None]."""
+    count = len(nodes)
+    diagonal = [0.0] * count
+    upper = [0.0] * count
+    right = [0.0] * count
+    for index, (x, amperes, feed) in enumerate(nodes):
+        right[index] = amperes
+        if feed:
+            diagonal[index] += 1 / feed[1]
+            right[index] += feed[0] / feed[1]
+        if index + 1 < count:
+            conductance = 1 / (ohms_per_um * (nodes[index + 1][0] - x))
+            diagonal[index] += conductance
+            diagonal[index + 1] += conductance
+            upper[index] = -conductance
+
+    # Eliminate down the chain, then solve back up
+    for index in range(1, count):
+        factor = upper[index - 1] / diagonal[index - 1]
+        diagonal[index] -= factor * upper[index - 1]
+        right[index] -= factor * right[index - 1]
+    drops = [0.0] * count
+    for index in reversed(range(count)):
+        following = upper[index] * drops[index + 1] if index + 1 < count else 0.0
+        drops[index] = (right[index] - following) / diagonal[index]
+    return drops
+
+
+def row_nodes(row, crossings, loads):
+    """The chain of one row: V6 vias with their feeds and landing points with their currents, by x."""
+    merged = {}
+    for x, feed in crossings:
+        merged.setdefault(key_of(x), [x, 0.0, None])[2] = feed
+    for x, amperes in loads:
+        merged.setdefault(key_of(x), [x, 0.0, None])[1] += amperes
+    return [merged[key] for key in sorted(merged)]
 
 
 # The check
@@ -444,89 +627,112 @@ def measure(args):
         log(f"{net}: the bank's own worst drop is {own * 1e3:.1f} mV ({100 * own / volts:.2f}%) at {instance} "
             f"({own_x:.3f}, {own_y:.3f})")
 
-        # The top's run over the banks
-        boxes = [box for _, (_, box) in banks.items()]
-        top_graph = read_currents(os.path.join(args.top_ir, f"{net}.current.csv"), ("M5", "M6", "M7"),
-                                  keep=lambda x, y: any(inside(box[:4], x, y, 20.0) for box in boxes))
-        top_terminals = terminals(os.path.join(args.top_ir, f"{net}.voltage.csv"), net)
+        # The top's grid over the banks
         wires = [box for owner, layer, box in layout["wires"] if owner == net and layer == "M6"]
+        landing_rows = rows_of(wires)
         vias = {layer: [(cuts, box) for owner, cut, cuts, box in layout["vias"] if owner == net and cut == layer]
                 for layer in ("V5", "V6")}
         pins = [box for owner, layer, box in layout["pins"] if owner == net and layer == "M5"]
         if not pins:
             raise CheckFailure(f"the bank has no M5 pin on {net}")
-        log(f"{net}: {len(wires)} M6 wires, {len(vias['V5'])} V5 and {len(vias['V6'])} V6 vias over the banks; "
-            f"{sum(len(edges) for edges in top_graph.values()) // 2} edges of the top's run")
-        crossing_drops = {}
+        placed_pins = []
+        for name, (orient, numbers) in sorted(banks.items()):
+            for pin in pins:
+                corners = [placed(orient, numbers[:4], numbers[4:], *pin[0:2]),
+                           placed(orient, numbers[:4], numbers[4:], *pin[2:4])]
+                placed_pins.append(([min(corners[0][0], corners[1][0]), min(corners[0][1], corners[1][1]),
+                                     max(corners[0][0], corners[1][0]), max(corners[0][1], corners[1][1])], name))
+        log(f"{net}: {len(wires)} M6 wires in {len(landing_rows)} rows, {len(vias['V5'])} V5 and "
+            f"{len(vias['V6'])} V6 vias over the banks")
 
+        # The top's run over the banks
+        boxes = [numbers[:4] for _, (_, numbers) in banks.items()]
+        top_graph = read_currents(os.path.join(args.top_ir, f"{net}.current.csv"), ("M5", "M6", "M7"),
+                                  keep=lambda x, y: any(inside(box, x, y, 20.0) for box in boxes))
+        top_terminals = terminals(os.path.join(args.top_ir, f"{net}.voltage.csv"), net)
+        terminal_drops = {name: volts - value if net == "VDD" else value
+                          for name, (value, _, _) in top_terminals.items()}
         for name in sorted(banks):
-            orient, numbers = banks[name]
-            box, size = numbers[:4], numbers[4:]
             if name not in top_terminals:
                 problems.append(f"{name} {net}: no terminal in the top's voltage map")
-                continue
-            terminal_volts = top_terminals[name][0]
-            terminal_drop = volts - terminal_volts if net == "VDD" else terminal_volts
-            straps = []
-            for pin in pins:
-                corners = [placed(orient, box, size, *pin[0:2]), placed(orient, box, size, *pin[2:4])]
-                straps.append([min(corners[0][0], corners[1][0]), min(corners[0][1], corners[1][1]),
-                               max(corners[0][0], corners[1][0]), max(corners[0][1], corners[1][1])])
-            worst = None
-            missed = []
-            trouble = {}
-            for (local_x, local_y), amperes in zip(points[net], drawn):
-                x, y = placed(orient, box, size, local_x, local_y)
+        run = TopRun(top_graph, ohms, layout["pitches"], landing_rows, vias, placed_pins, terminal_drops)
+        log(f"{net}: {sum(len(edges) for edges in top_graph.values()) // 2} edges of the top's run, "
+            f"terminal drops {min(terminal_drops.values(), default=0) * 1e3:.2f} to "
+            f"{max(terminal_drops.values(), default=0) * 1e3:.2f} mV")
 
-                # Find the row, the V5 via and the nearest V6 via
-                row = [wire for wire in wires if inside(wire, x, y)]
+        # Put each landing point on its row and V5 via
+        by_row = {}
+        missed = {}
+        for name, (orient, numbers) in sorted(banks.items()):
+            for (local_x, local_y), amperes in zip(points[net], drawn):
+                x, y = placed(orient, numbers[:4], numbers[4:], local_x, local_y)
+                row = [index for index, row in enumerate(landing_rows) if inside(row, x, y)]
                 landing = [(cuts, via) for cuts, via in vias["V5"] if inside(via, x, y)]
                 if not row or not landing:
-                    missed.append((local_x, local_y, x, y))
+                    missed.setdefault(name, []).append((local_x, local_y, x, y))
                     continue
-                wire = max(row, key=lambda wire: wire[2] - wire[0])
-                width = min(wire[2] - wire[0], wire[3] - wire[1])
-                crossings = [(cuts, via) for cuts, via in vias["V6"]
-                             if inside(wire, (via[0] + via[2]) / 2, (via[1] + via[3]) / 2)]
-                if not crossings:
-                    trouble.setdefault(f"the row at y = {y:.3f} um meets no M7 strap of its rail", []).append((x, y))
-                    continue
-                cuts, via = min(crossings, key=lambda entry: abs((entry[1][0] + entry[1][2]) / 2 - x))
-                crossing_x, crossing_y = (via[0] + via[2]) / 2, (via[1] + via[3]) / 2
-                # Work back the top's drop at the crossing
-                key = (round(crossing_x * 10000), round(crossing_y * 10000))
-                if key not in crossing_drops:
-                    crossing_drops[key] = crossing_drop(top_graph, node("M7", crossing_x, crossing_y), terminal_drop,
-                                                        straps, ohms, width, vias["V5"])
-                estimate = crossing_drops[key]
-                if isinstance(estimate, str):
-                    trouble.setdefault(estimate, []).append((crossing_x, crossing_y))
-                    continue
+                row = max(row, key=lambda index: landing_rows[index][2] - landing_rows[index][0])
+                by_row.setdefault(row, []).append((name, x, y, amperes, sum(cuts for cuts, _ in landing)))
+        for name, places in missed.items():
+            local_x, local_y, x, y = places[0]
+            problems.append(f"{name} {net}: {len(places)} of the bank's landing points meet no {net} row and V5 via "
+                            f"of the top, first ({local_x:.3f}, {local_y:.3f}) in the bank at ({x:.3f}, {y:.3f})")
 
-                # Add the row from the crossing with the bank's current
-                resistance = (ohms["V6"] / cuts + ohms["M6"] * abs(crossing_x - x) / width +
-                              ohms["V5"] / landing[0][0])
-                row_drop = amperes * resistance
-                total = estimate + row_drop
-                if worst is None or total > worst[0]:
-                    worst = (total, estimate, row_drop, amperes, x, y)
-            for reason, places in trouble.items():
-                problems.append(f"{name} {net}: {reason}, at {len(places)} landing points, first at the crossing "
-                                f"({places[0][0]:.3f}, {places[0][1]:.3f})")
-            if missed:
-                local_x, local_y, x, y = missed[0]
-                problems.append(f"{name} {net}: {len(missed)} of the bank's landing points meet no {net} row and V5 via "
-                                f"of the top, first ({local_x:.3f}, {local_y:.3f}) in the bank at ({x:.3f}, {y:.3f})")
-            if worst is None:
+        # Work each row out again with the bank's currents
+        trouble = {}
+        worst = {}
+        worked = spread = 0
+        for index, landed in sorted(by_row.items()):
+            row = landing_rows[index]
+            feeds = []
+            for cuts, via in vias["V6"]:
+                x, y = centre(via)
+                if not inside(row, x, y):
+                    continue
+                found = run.crossing(via)
+                if isinstance(found, str):
+                    for name in sorted({name for name, *_ in landed}):
+                        trouble.setdefault((name, found), []).append((x, y))
+                    continue
+                worked += 1
+                spread = max(spread, found[1])
+                feeds.append((x, (found[0], ohms["V6"] / cuts)))
+            if len(feeds) < len([via for _, via in vias["V6"] if inside(row, *centre(via))]):
                 continue
-            total, estimate, row_drop, amperes, x, y = worst
+            if not feeds:
+                for name in sorted({name for name, *_ in landed}):
+                    trouble.setdefault((name, f"the row at y = {(row[1] + row[3]) / 2:.3f} um meets no M7 strap "
+                                              "of its rail"), []).append((row[0], row[1]))
+                continue
+            chain = row_nodes(row, feeds, [(x, amperes) for _, x, _, amperes, _ in landed])
+            ohms_per_um = ohms["M6"] / (row[3] - row[1])
+            total = solve_row(chain, ohms_per_um)
+            fed = solve_row([[x, 0.0, feed] for x, _, feed in chain], ohms_per_um)
+            position = {key_of(entry[0]): place for place, entry in enumerate(chain)}
+            for name, x, y, amperes, cuts in landed:
+                place = position[key_of(x)]
+                top = fed[place]
+                row_drop = total[place] - top + amperes * ohms["V5"] / cuts
+                if name not in worst or top + row_drop > worst[name][0]:
+                    worst[name] = (top + row_drop, top, row_drop, amperes, x, y)
+        log(f"{net}: the top's drop worked back at {worked} V6 vias, the landing nodes beside each "
+            f"within {spread * 1e3:.3f} mV")
+        for (name, reason), places in sorted(trouble.items()):
+            problems.append(f"{name} {net}: {reason}, at {len(places)} V6 vias of its rows, first at "
+                            f"({places[0][0]:.3f}, {places[0][1]:.3f})")
+
+        for name in sorted(worst):
+            total, top, row_drop, amperes, x, y = worst[name]
             share = 100 * (total + own) / volts
-            rows.append({"bank": name, "net": net, "orient": orient, "x": x, "y": y, "amperes": amperes,
-                         "top": 100 * estimate / volts, "row": 100 * row_drop / volts, "own": 100 * own / volts,
+            rows.append({"bank": name, "net": net, "orient": banks[name][0], "x": x, "y": y, "amperes": amperes,
+                         "top": 100 * top / volts, "row": 100 * row_drop / volts, "own": 100 * own / volts,
                          "sum": share})
             if total + own > limit_volts:
                 problems.append(f"{name} {net}: {share:.2f}% at ({x:.3f}, {y:.3f}) with the bank's own "
                                 f"{100 * own / volts:.2f}%, over {LIMIT_PCT:.0f}%")
+        for name in sorted(set(banks) - set(worst)):
+            if not any(text.startswith(f"{name} {net}:") for text in problems):
+                problems.append(f"{name} {net}: no landing point was worked out")
     rows.sort(key=lambda row: (row["bank"], row["net"]))
     problems.sort(key=lambda text: not text.startswith("u_bank"))
     return rows, problems

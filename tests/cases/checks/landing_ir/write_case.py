@@ -10,9 +10,10 @@ BANK_SIZE = (130.344, 80.184)
 OHMS = {"M5": 0.463, "M6": 0.380, "M7": 0.401, "V5": 11.8, "V6": 8.2}
 ROW_WIDTH = 0.16
 STRAP_WIDTH = 0.12
+PITCHES = {"M5": 0.048, "M6": 0.064, "M7": 0.064}
 V5_CUTS = 4
 V6_CUTS = 14
-CROSSING_OFFSET = 2.0
+CROSSINGS = (-1.6, 2.0)
 TOP_DROP = 0.003
 BANK_DROP = 0.0021
 TOP_CURRENT = 0.5e-3
@@ -83,7 +84,7 @@ def main():
             handle.write(f"u_logic,{net},M1,60.0000,40.0000,{SUPPLY if net == 'VDD' else 0.0:.6f}\n")
 
     # The top's layout over the banks
-    lines = [f"LANDING UNITS {UNITS}"]
+    lines = [f"LANDING UNITS {UNITS}"] + [f"LANDING LAYER {layer} {dbu(pitch)}" for layer, pitch in PITCHES.items()]
     for name, orient, left, bottom in PLACEMENTS:
         lines.append(f"LANDING BANK {name} {orient} {dbu(left, bottom, left + BANK_SIZE[0], bottom + BANK_SIZE[1])} "
                      f"{dbu(*BANK_SIZE)}")
@@ -91,15 +92,18 @@ def main():
         for x in straps:
             lines.append(f"LANDING PIN {net} M5 {dbu(x - STRAP_WIDTH / 2, STRAP_SPAN[0], x + STRAP_WIDTH / 2, STRAP_SPAN[1])}")
 
-    # The top's runs: each row is fed from one M7 strap beside each landing point
+    # The top's runs: each landing point is fed from one M7 strap on each side
+    row_ohms = OHMS["M6"] / ROW_WIDTH
+    arms = [OHMS["V6"] / V6_CUTS + row_ohms * abs(offset) for offset in CROSSINGS]
+    shares = [TOP_CURRENT * arms[1] / sum(arms), TOP_CURRENT * arms[0] / sum(arms)]
     for net in points:
         current_lines = ["Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,"
                          "Node1 Y location,Current"]
         voltage_lines = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+
         # Every landing row lies as far from the middle of the straps
-        path = (OHMS["M5"] * abs(ROWS[net][0] - sum(STRAP_SPAN) / 2) / STRAP_WIDTH + OHMS["V5"] / V5_CUTS
-                + OHMS["M6"] * CROSSING_OFFSET / ROW_WIDTH)
-        terminal_drop = TOP_DROP + TOP_CURRENT * path
+        strap_ohms = OHMS["M5"] * abs(ROWS[net][0] - sum(STRAP_SPAN) / 2) / STRAP_WIDTH
+        terminal_drop = TOP_DROP + shares[0] * arms[0] + TOP_CURRENT * (OHMS["V5"] / V5_CUTS + strap_ohms)
         for name, orient, left, bottom in PLACEMENTS:
             sink_y = placed(orient, left, bottom, 0.0, sum(STRAP_SPAN) / 2)[1]
             for y_local in ROWS[net]:
@@ -107,12 +111,14 @@ def main():
                 lines.append(f"LANDING WIRE {net} M6 {dbu(left, y - ROW_WIDTH / 2, left + BANK_SIZE[0], y + ROW_WIDTH / 2)}")
             for x_local, y_local in points[net]:
                 x, y = placed(orient, left, bottom, x_local, y_local)
-                crossing = x + CROSSING_OFFSET
                 lines.append(f"LANDING VIA {net} V5 {V5_CUTS} {dbu(x - 0.06, y - 0.08, x + 0.06, y + 0.08)}")
-                lines.append(f"LANDING VIA {net} V6 {V6_CUTS} {dbu(crossing - 0.272, y - 0.08, crossing + 0.272, y + 0.08)}")
-                current_lines += [f"M6,{crossing:.4f},{y:.4f},M7,{crossing:.4f},{y:.4f},{TOP_CURRENT:.4e}",
-                                  f"M6,{x:.4f},{y:.4f},M6,{crossing:.4f},{y:.4f},{TOP_CURRENT:.4e}",
-                                  f"M5,{x:.4f},{y:.4f},M6,{x:.4f},{y:.4f},{TOP_CURRENT:.4e}",
+                for offset, share in zip(CROSSINGS, shares):
+                    crossing = x + offset
+                    lines.append(f"LANDING VIA {net} V6 {V6_CUTS} "
+                                 f"{dbu(crossing - 0.272, y - 0.08, crossing + 0.272, y + 0.08)}")
+                    current_lines += [f"M6,{crossing:.4f},{y:.4f},M7,{crossing:.4f},{y:.4f},{share:.4e}",
+                                      f"M6,{min(x, crossing):.4f},{y:.4f},M6,{max(x, crossing):.4f},{y:.4f},{share:.4e}"]
+                current_lines += [f"M5,{x:.4f},{y:.4f},M6,{x:.4f},{y:.4f},{TOP_CURRENT:.4e}",
                                   f"M5,{x:.4f},{min(y, sink_y):.4f},M5,{x:.4f},{max(y, sink_y):.4f},{TOP_CURRENT:.4e}"]
             centre = placed(orient, left, bottom, BANK_SIZE[0] / 2, sum(STRAP_SPAN) / 2)
             volts = SUPPLY - terminal_drop if net == "VDD" else terminal_drop
