@@ -437,29 +437,28 @@ class TopRun:
             return self.ohms[layer] / cuts
         raise NoPath(f"the top's run joins {first[0]} and {second[0]} at ({x:.3f}, {y:.3f})")
 
+    def tolerance(self, key):
+        return KIRCHHOFF_TOLERANCE * sum(self.graph[key].values()) + 1e-12
+
     def direction(self, previous, middle, following, sign):
-        """Direction of the current from middle to following, given that from previous to middle (+1 along the path)."""
+        """Direction of the current from middle to following, given that from previous to middle (+1 along the path).
+
+        None where the currents at middle fit either direction."""
         edges = self.graph[middle]
         others = [amperes for key, amperes in edges.items() if key not in (previous, following)]
+        where = f"({middle[0]} {middle[1] / 10000:.3f}, {middle[2] / 10000:.3f})"
         if len(others) > 8:
-            raise NoPath(f"the top's run has {len(edges)} pieces at one node ({middle[1] / 10000:.3f}, "
-                         f"{middle[2] / 10000:.3f})")
-        tolerance = KIRCHHOFF_TOLERANCE * sum(edges.values()) + 1e-12
+            raise NoPath(f"the top's run has {len(edges)} pieces at one node {where}")
         found = set()
         for onward in (1, -1):
             for signs in itertools.product((1, -1), repeat=len(others)):
                 residue = (sign * edges[previous] - onward * edges[following]
                            + sum(value * amperes for value, amperes in zip(signs, others)))
-                if abs(residue) <= tolerance:
+                if abs(residue) <= self.tolerance(middle):
                     found.add(onward)
-        if len(found) == 1:
-            return found.pop()
-        if found and edges[following] * self.resistance(middle, following) < NEGLIGIBLE_VOLTS:
-            return sign
-        where = f"({middle[0]} {middle[1] / 10000:.3f}, {middle[2] / 10000:.3f})"
         if not found:
             raise NoPath(f"the top run's currents do not add up at {where}")
-        raise NoPath(f"the direction of the top run's current at {where} is not decided by its currents")
+        return found.pop() if len(found) == 1 else None
 
     def strap_path(self, landing):
         """M5 nodes from a landing node along its pin strap to the middle, where the top draws the bank's current."""
@@ -484,16 +483,55 @@ class TopRun:
         return path, bank
 
     def path_drop(self, path):
-        """The drop from the first node of a path to its last, with the direction of each piece."""
-        drop = 0.0
-        sign = 1  # down the V6 via
-        for index in range(len(path) - 1):
-            if index:
+        """The drop from the first node of a path to its last, and the part of it whose direction is open."""
+        pieces = []
+        for first, second in zip(path, path[1:]):
+            amperes = self.graph[first][second]
+            weak = amperes <= max(self.tolerance(first), self.tolerance(second))
+            pieces.append((amperes * self.resistance(first, second), weak))
+
+        # Chain the directions from piece to piece. A piece whose current
+        # is within the rounding of its nodes' currents has no direction,
+        # and a node whose currents fit either direction breaks the chain,
+        # so the chain starts again after them.
+        stretches = [[]]
+        loose = 0.0
+        sign = 1
+        for index, (volts, weak) in enumerate(pieces):
+            if index and pieces[index - 1][1]:
+                stretches.append([])
+                sign = 1
+            elif index and not weak:
                 sign = self.direction(path[index - 1], path[index], path[index + 1], sign)
-            drop += sign * self.graph[path[index]][path[index + 1]] * self.resistance(path[index], path[index + 1])
-        if sign < 0:
-            raise NoPath("the top run's current flows out of the bank's pin")
-        return drop
+                if sign is None:
+                    stretches.append([])
+                    sign = 1
+            if weak:
+                loose += volts
+            else:
+                stretches[-1].append((volts, sign, index))
+
+        # Orient the last stretch by its last piece, which carries its arm's
+        # current into the pin's middle, and the first by its V6 via, which
+        # carries the row's current down from M7. A V6 via at the end of a
+        # row can carry a little current up, so the last stretch goes first.
+        drop = 0.0
+        for place, stretch in enumerate(stretches):
+            if not stretch:
+                continue
+            last_volts, last_sign, last_index = stretch[-1]
+            if place == len(stretches) - 1 and last_index == len(pieces) - 1:
+                orient = last_sign
+            elif place == 0 and stretch[0][2] == 0:
+                orient = stretch[0][1]
+            elif sum(volts for volts, _, _ in stretch) < 10 * NEGLIGIBLE_VOLTS:
+                loose += sum(volts for volts, _, _ in stretch)
+                continue
+            else:
+                raise NoPath("the direction of the top run's current is not decided along the path from "
+                             f"({path[0][1] / 10000:.3f}, {path[0][2] / 10000:.3f})")
+            drop += orient * sum(volts * value for volts, value, _ in stretch)
+        return drop, loose
 
     def crossing(self, via):
         """The top run's drop at the M7 end of a V6 via, from each landing node beside it; or why not."""
@@ -521,13 +559,16 @@ class TopRun:
                 routes.append(route)
         estimates = []
         reasons = []
+        looseness = 0.0
         for route in routes:
             for landing in [key for key in self.graph[route[-1]] if key[0] == "M5"]:
                 try:
                     strap, bank = self.strap_path(landing)
                     if bank not in self.drops:
                         raise NoPath(f"{bank} has no terminal in the top's voltage map")
-                    estimates.append(self.drops[bank] - self.path_drop(route + strap))
+                    drop, loose = self.path_drop(route + strap)
+                    estimates.append(self.drops[bank] - drop)
+                    looseness = max(looseness, loose)
                 except NoPath as reason:
                     reasons.append(str(reason))
         if not estimates:
@@ -535,7 +576,7 @@ class TopRun:
         if max(estimates) - min(estimates) > AGREEMENT_MV / 1000:
             return (f"the top's run gives {', '.join(f'{value * 1e3:.2f}' for value in estimates)} mV from the "
                     f"landing nodes beside the crossing, more than {AGREEMENT_MV:g} mV apart")
-        return max(estimates), max(estimates) - min(estimates), len(estimates)
+        return max(estimates), max(estimates) - min(estimates), looseness
 
 
 # The row with the bank's currents
@@ -569,14 +610,21 @@ def solve_row(nodes, ohms_per_um):
     return drops
 
 
-def row_nodes(row, crossings, loads):
-    """The chain of one row: V6 vias with their feeds and landing points with their currents, by x."""
+def row_nodes(crossings, loads):
+    """The chain of one row from its V6 vias (x, half width, feed) and landing points (x, amperes).
+
+    Returns the nodes by x and the node of each landing point. A landing
+    point under a V6 via is fed straight down through it."""
     merged = {}
-    for x, feed in crossings:
+    for x, _, feed in crossings:
         merged.setdefault(key_of(x), [x, 0.0, None])[2] = feed
+    keys = []
     for x, amperes in loads:
-        merged.setdefault(key_of(x), [x, 0.0, None])[1] += amperes
-    return [merged[key] for key in sorted(merged)]
+        under = [crossing for crossing, half, _ in crossings if abs(crossing - x) <= half + SAME_UM]
+        keys.append(key_of(under[0] if under else x))
+        merged.setdefault(keys[-1], [x, 0.0, None])[1] += amperes
+    order = sorted(merged)
+    return [merged[key] for key in order], [order.index(key) for key in keys]
 
 
 # The check
@@ -661,13 +709,17 @@ def measure(args):
             f"{max(terminal_drops.values(), default=0) * 1e3:.2f} mV")
 
         # Put each landing point on its row and V5 via
+        columns = {}
+        for cuts, via in vias["V5"]:
+            columns.setdefault(int(centre(via)[0]), []).append((cuts, via))
         by_row = {}
         missed = {}
         for name, (orient, numbers) in sorted(banks.items()):
             for (local_x, local_y), amperes in zip(points[net], drawn):
                 x, y = placed(orient, numbers[:4], numbers[4:], local_x, local_y)
                 row = [index for index, row in enumerate(landing_rows) if inside(row, x, y)]
-                landing = [(cuts, via) for cuts, via in vias["V5"] if inside(via, x, y)]
+                landing = [(cuts, via) for column in (int(x) - 1, int(x), int(x) + 1)
+                           for cuts, via in columns.get(column, []) if inside(via, x, y)]
                 if not row or not landing:
                     missed.setdefault(name, []).append((local_x, local_y, x, y))
                     continue
@@ -681,7 +733,7 @@ def measure(args):
         # Work each row out again with the bank's currents
         trouble = {}
         worst = {}
-        worked = spread = 0
+        worked = spread = loose = 0
         for index, landed in sorted(by_row.items()):
             row = landing_rows[index]
             feeds = []
@@ -696,7 +748,8 @@ def measure(args):
                     continue
                 worked += 1
                 spread = max(spread, found[1])
-                feeds.append((x, (found[0], ohms["V6"] / cuts)))
+                loose = max(loose, found[2])
+                feeds.append((x, (via[2] - via[0]) / 2, (found[0], ohms["V6"] / cuts)))
             if len(feeds) < len([via for _, via in vias["V6"] if inside(row, *centre(via))]):
                 continue
             if not feeds:
@@ -704,19 +757,17 @@ def measure(args):
                     trouble.setdefault((name, f"the row at y = {(row[1] + row[3]) / 2:.3f} um meets no M7 strap "
                                               "of its rail"), []).append((row[0], row[1]))
                 continue
-            chain = row_nodes(row, feeds, [(x, amperes) for _, x, _, amperes, _ in landed])
+            chain, places = row_nodes(feeds, [(x, amperes) for _, x, _, amperes, _ in landed])
             ohms_per_um = ohms["M6"] / (row[3] - row[1])
             total = solve_row(chain, ohms_per_um)
             fed = solve_row([[x, 0.0, feed] for x, _, feed in chain], ohms_per_um)
-            position = {key_of(entry[0]): place for place, entry in enumerate(chain)}
-            for name, x, y, amperes, cuts in landed:
-                place = position[key_of(x)]
+            for (name, x, y, amperes, cuts), place in zip(landed, places):
                 top = fed[place]
                 row_drop = total[place] - top + amperes * ohms["V5"] / cuts
                 if name not in worst or top + row_drop > worst[name][0]:
                     worst[name] = (top + row_drop, top, row_drop, amperes, x, y)
         log(f"{net}: the top's drop worked back at {worked} V6 vias, the landing nodes beside each "
-            f"within {spread * 1e3:.3f} mV")
+            f"within {spread * 1e3:.3f} mV, pieces of open direction {loose * 1e3:.3f} mV at most")
         for (name, reason), places in sorted(trouble.items()):
             problems.append(f"{name} {net}: {reason}, at {len(places)} V6 vias of its rows, first at "
                             f"({places[0][0]:.3f}, {places[0][1]:.3f})")
