@@ -86,4 +86,7 @@ check-scripts-fail:
 	python3 tests/cases/checks/landing_ir/write_case.py $(LANDING_CASE)/concentrated --concentrated
 	$(call expect_failure,landing_ir,the small IR case with 3 mA of the bank at one VDD landing point, \
 	  $(call landing_case,concentrated),over 2%)
+	python3 tests/cases/checks/landing_ir/write_case.py $(LANDING_CASE)/skewed --skewed
+	$(call expect_failure,landing_ir,the small IR case whose top run feeds each VDD landing point unevenly, \
+	  $(call landing_case,skewed),mV apart)
 	@echo "check-scripts-fail: PASS, every check failed on its bad input"
