@@ -744,7 +744,7 @@ def measure(args):
                 found = run.crossing(via)
                 if isinstance(found, str):
                     for name in sorted({name for name, *_ in landed}):
-                        trouble.setdefault((name, found), []).append((x, y))
+                        trouble.setdefault((name, found, "V6 via"), []).append((x, y))
                     continue
                 worked += 1
                 spread = max(spread, found[1])
@@ -754,8 +754,8 @@ def measure(args):
                 continue
             if not feeds:
                 for name in sorted({name for name, *_ in landed}):
-                    trouble.setdefault((name, f"the row at y = {(row[1] + row[3]) / 2:.3f} um meets no M7 strap "
-                                              "of its rail"), []).append((row[0], row[1]))
+                    trouble.setdefault((name, "a landing row meets no M7 strap of its rail", "row"),
+                                       []).append((row[0], (row[1] + row[3]) / 2))
                 continue
             chain, places = row_nodes(feeds, [(x, amperes) for _, x, _, amperes, _ in landed])
             ohms_per_um = ohms["M6"] / (row[3] - row[1])
@@ -768,9 +768,9 @@ def measure(args):
                     worst[name] = (top + row_drop, top, row_drop, amperes, x, y)
         log(f"{net}: the top's drop worked back at {worked} V6 vias, the landing nodes beside each "
             f"within {spread * 1e3:.3f} mV, pieces of open direction {loose * 1e3:.3f} mV at most")
-        for (name, reason), places in sorted(trouble.items()):
-            problems.append(f"{name} {net}: {reason}, at {len(places)} V6 vias of its rows, first at "
-                            f"({places[0][0]:.3f}, {places[0][1]:.3f})")
+        for (name, reason, what), places in sorted(trouble.items()):
+            problems.append(f"{name} {net}: {reason}, at {len(places)} {what}{'s' if len(places) > 1 else ''}, "
+                            f"first at ({places[0][0]:.3f}, {places[0][1]:.3f})")
 
         for name in sorted(worst):
             total, top, row_drop, amperes, x, y = worst[name]
