@@ -56,7 +56,7 @@ Figures come from the fourth build of both levels, made at commit 6266f9c (the f
 | core clock 850 MHz at SS | bank +20.5 ps; top +9.0 ps; flat -43.7 ps at 34 endpoints into `u_bank1` and `u_bank7` | sign-off `slack`; `make flat-timing` | levels met; flat open |
 | hold at SS and FF, both modes | bank +10.3 ps at FF; top +3.0 ps at FF in both modes; flat +1.6 ps at FF in both modes | sign-off `slack`; `make flat-timing` | met |
 | clock arrival across levels, 30 ps from the top's mean at SS and FF | every bank within: -26.5 to +18.3 ps at SS, -5.7 to +23.9 ps at FF | `check_targets.py` on flat timing | met |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.82% VDD, 0.70% VSS; top 0.74% VDD, 0.68% VSS; the sum at each landing point could not be worked out (`make landing-ir` fails on the new grid) | sign-off `ir`; `make landing-ir` | bank open; top met |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.82% VDD, 0.70% VSS; top 0.74% VDD, 0.68% VSS; the sum at each landing point not yet worked out on the new grid (`make landing-ir` needs both levels' sign-off IR runs of one build) | sign-off `ir`; `make landing-ir` | bank open; top met |
 | signal slew 0.32 ns | bank 0.299 ns, no pin over; top 0.525 ns at 37 pins at SS | sign-off `electrical` | bank met; top open |
 | clock slew at TT, 60 ps at most | bank 24.4 ps; top 72.8 ps at 1 of 14,485 pins | sign-off `clocks` | bank met; top open |
 | M6 over an inner bank, 75% | 66.4 to 67.8% at the worst cut | `5_1_m6_use` after global route | met |
@@ -89,7 +89,7 @@ Open, each with its figure in `signoff/pending`:
 - the top's clock slew, 72.8 ps at one pin;
 - flat setup at SS, -43.7 ps at 34 endpoints into the outer banks, with the bank's views carrying no OCV derate;
 - the bank's port budgets, which no placement holds at its inputs;
-- the landing-point sum of both levels' drops, which the own check cannot work out on the new grid;
+- the landing-point sum of both levels' drops, not yet worked out on the new grid's sign-off IR runs;
 - the top's `levels` check, open while the bank's `ir` is open;
 - the routed ECO (`make top-eco`), whose route of the changed nets has not yet finished on any top (`runs/top_eco.rst`), so it is not part of `make top`;
 - release 1.0, which waits for these.
