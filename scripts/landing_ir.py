@@ -449,12 +449,13 @@ class TopRun:
         where = f"({middle[0]} {middle[1] / 10000:.3f}, {middle[2] / 10000:.3f})"
         if len(others) > 8:
             raise NoPath(f"the top's run has {len(edges)} pieces at one node {where}")
+        tolerance = self.tolerance(middle)
         found = set()
         for onward in (1, -1):
             for signs in itertools.product((1, -1), repeat=len(others)):
                 residue = (sign * edges[previous] - onward * edges[following]
                            + sum(value * amperes for value, amperes in zip(signs, others)))
-                if abs(residue) <= self.tolerance(middle):
+                if abs(residue) <= tolerance:
                     found.add(onward)
         if not found:
             raise NoPath(f"the top run's currents do not add up at {where}")
@@ -514,12 +515,13 @@ class TopRun:
         # Orient the last stretch by its last piece, which carries its arm's
         # current into the pin's middle, and the first by its V6 via, which
         # carries the row's current down from M7. A V6 via at the end of a
-        # row can carry a little current up, so the last stretch goes first.
+        # row can carry a little current up, so an unbroken chain is
+        # oriented by its last piece.
         drop = 0.0
         for place, stretch in enumerate(stretches):
             if not stretch:
                 continue
-            last_volts, last_sign, last_index = stretch[-1]
+            _, last_sign, last_index = stretch[-1]
             if place == len(stretches) - 1 and last_index == len(pieces) - 1:
                 orient = last_sign
             elif place == 0 and stretch[0][2] == 0:
