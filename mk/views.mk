@@ -89,7 +89,7 @@ views-lib: $(VIEWS_LIB_BANK) $(VIEWS_LIB_TOP)
 define views_lib_rule
 $(VIEWS_OUT)/lib/$(1)_$(call lower,$(2))_$(3).lib: $(call views_results,$(1))/6_final.odb \
 		$(VIEWS_OUT)/spef/$(1)_$(2).spef constraints/$(1)_$(3).sdc $(wildcard constraints/$(1)_common.tcl) \
-		flow/views/liberty.tcl $(if $(filter tapir_rob,$(1)),$(VIEWS_OUT)/lib/tapir_bank_$(call lower,$(2))_$(3).lib)
+		flow/views/liberty.tcl flow/common/view_derate.tcl $(if $(filter tapir_rob,$(1)),$(VIEWS_OUT)/lib/tapir_bank_$(call lower,$(2))_$(3).lib)
 	$$(call views_timed,Liberty of $(1) at $(2) in the $(3) mode, \
 	  VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_BUILD=$(VIEWS_BUILD) VIEW_OUT=$(VIEWS_OUT) \
 	  FLOW_HOME=$(FLOW_HOME) $(VIEWS_OPENROAD) flow/views/liberty.tcl)

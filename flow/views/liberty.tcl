@@ -133,3 +133,12 @@ if {$level eq "tapir_rob" && $mode eq "func"} {
   }
   close $stream
 }
+
+# Derate the input checks
+# The model leaves out the constraints' 5% derates. This comes last, because
+# it takes the derates off the session. Where the clock pins have their
+# driving cell from the insertion step above, every check of one clock moves
+# by the same few ps, which the comparison allows for.
+source flow/common/view_derate.tcl
+tapir_derate_view [file join $views lib $name.lib] "liberty view"
+say "derated the input checks of $name ([elapsed])"
