@@ -389,3 +389,21 @@ records beside this file describe the runs that decided something.
      - 0
      - 11,385 um2 of cells (65.8% with the banks)
      - Fourth build of both levels
+   * - bank, fifth build: strap pairs along the pin edge, output drivers for 100 ps, derated views
+     - full sign-off (SIGNOFF PASS)
+     - +15.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,027 um2 of cells (59.6% routed with the SRAMs)
+     - Fifth build of both levels
+   * - top, fifth build on the derated bank views
+     - full sign-off
+     - +9.5
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - 11,263 um2 of cells (65.7% with the banks)
+     - Fifth build of both levels

@@ -46,52 +46,54 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Figures come from the fourth build of both levels, made at commit 6266f9c (the flow scripts of this README's commit, which adds records, pending rows and documents only) from an empty stage set for every bank and top stage (`runs/power_grid.rst`, `runs/fourth_build.rst`). Bank figures come from `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF OPEN, 28 checks passed, `ir` open. Top figures come from `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 24 checks passed; `ir` and `slack` failed only on their pending rows, which nothing failed any more and which this commit removes (not run again alone); `clocks` failed on one pin and is now pending; `electrical` and `levels` open. Flat timing, clock arrival, budgets, scan shift and the netlist four-state run come from `make checks` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Figures come from the fifth build of both levels, made from an empty build folder with the flow scripts of commit 22dd118 (later commits up to this README's change documents, own checks and the hand-off views only; `runs/fifth_build.rst`). Bank figures come from `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed; `slack` failed on one hold endpoint; `clocks` failed only on its pending row, which nothing failed any more and which this commit removes (not run again alone); `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 on each of the eight banks, on RTL and on both levels' netlists | bench `latency`; `check_targets.py` | met |
-| core clock 850 MHz at SS | bank +20.5 ps; top +9.0 ps; flat -43.7 ps at 34 endpoints into `u_bank1` and `u_bank7` | sign-off `slack`; `make flat-timing` | levels met; flat open |
-| hold at SS and FF, both modes | bank +10.3 ps at FF; top +3.0 ps at FF in both modes; flat +1.6 ps at FF in both modes | sign-off `slack`; `make flat-timing` | met |
-| clock arrival across levels, 30 ps from the top's mean at SS and FF | every bank within: -26.5 to +18.3 ps at SS, -5.7 to +23.9 ps at FF | `check_targets.py` on flat timing | met |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.82% VDD, 0.70% VSS; top 0.74% VDD, 0.68% VSS; the sum at each landing point not yet worked out on the new grid (`make landing-ir` needs both levels' sign-off IR runs of one build) | sign-off `ir`; `make landing-ir` | bank open; top met |
-| signal slew 0.32 ns | bank 0.299 ns, no pin over; top 0.525 ns at 37 pins at SS | sign-off `electrical` | bank met; top open |
-| clock slew at TT, 60 ps at most | bank 24.4 ps; top 72.8 ps at 1 of 14,485 pins | sign-off `clocks` | bank met; top open |
-| M6 over an inner bank, 75% | 66.4 to 67.8% at the worst cut | `5_1_m6_use` after global route | met |
-| bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | outputs 306 to 730 ps; inputs up to 624.1 ps at SS and as early as 9.1 ps at FF | `make bank-budgets` | open |
-| partition utilization 54% | 54.2% placed, 58.6% routed | `check_targets.py` | met at placement |
-| bank cells about 24,000 | 23,180 synthesized, 27,465 placed (ENTRIES = 26) | sign-off `size` | met |
-| top's own cells (locked ceiling 94,000) | 46,539 logic cells (50,805 synthesized, 75,845 placed with buffers) | sign-off `size` | met |
-| SLVT at most 35% | bank 1.6%; top 12.6%; chip 4.4% | `check_targets.py` | met |
-| channels at most 10 um | 9.952 um between columns | `check_targets.py` | met |
+| core clock 850 MHz at SS | bank +15.9 ps; top +9.5 ps; flat -37.5 ps at 184 endpoints into the outer banks | sign-off `slack`; `make flat-timing` | levels met; flat open |
+| hold at SS and FF, both modes | bank +10.1 ps at FF; top -0.94 ps at FF at one endpoint in both modes; flat +1.2 ps at FF in both modes | sign-off `slack`; `make flat-timing` | bank and flat met; top open |
+| clock arrival across levels, 30 ps from the top's mean at SS and FF | -21.7 to +14.8 ps at SS; -4.3 to +32.4 ps at FF (`u_bank0` over) | `check_targets.py` on flat timing | open |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.42% VDD, 0.38% VSS; top 0.71% VDD, 0.67% VSS; both levels at each landing point 1.22% at most | sign-off `ir`; `make landing-ir` | met |
+| signal slew 0.32 ns | bank 0.271 ns; top 0.388 ns at 20 pins at SS | sign-off `electrical` | bank met; top open |
+| clock slew at TT, 60 ps at most | bank 24.4 ps; top 48.0 ps | sign-off `clocks` | met |
+| M6 over an inner bank, 75% | 64.8 to 68.0% at the worst cut | `5_1_m6_use` after global route | met |
+| bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | inputs up to 568.4 ps at SS and as early as -3.9 ps at FF | `make bank-budgets` | open |
+| partition utilization 54% | 54.9% placed, 59.6% routed (cells, taps and SRAMs over the core) | `check_targets.py` | met at placement |
+| bank cells about 24,000 | 23,180 synthesized, 27,865 placed (ENTRIES = 26) | sign-off `size` | met |
+| top's own cells (locked ceiling 94,000) | 46,539 logic cells (50,805 synthesized, 76,327 placed with buffers) | sign-off `size` | met |
+| SLVT at most 35% | bank 0.7%; top 12.5%; chip 3.7% | `check_targets.py` | met |
+| channels at most 10 um | 9.952 um between columns, no cell in them | `check_targets.py` | met |
 | scan shift through every chain | bank 4 chains, top 17 chains | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
 | mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 90% and 95% | sign-off `mutants` | met |
+
+![IR drop of the bank, VDD above VSS, red at 0.5%](doc/figures/tapir_bank_ir.png)
 
 ## Closed and open
 
 Closed on this build:
 
-- the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`, with the later review of the grid, the clock rule and the flat-timing repair;
+- the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`;
 - the RTL of both levels, frozen at eb1ddab; the testbench with every run passing on RTL and on both levels' netlists (gatesim 22 of 22 at each level);
-- both levels routed to GDS with no routing or antenna violation, the top's GDS with the eight banks merged, drc and lvs passing at both levels;
-- setup and hold at both levels in both modes; flat hold at SS and FF in both modes; the clock arrival of every bank within 30 ps of the top's mean at SS and FF;
-- the top's IR drop (0.74% and 0.68%) and M6 use over the inner banks (67.8% at worst against 75%);
-- scan shift through every chain, the netlist four-state runs, SLVT share, utilization and channels;
-- the hand-off views (`make views`), the pin tables and the integration guide in draft (their figures are those of build 879 and have not been renewed).
+- the bank: SIGNOFF PASS, with its IR drop at 0.42% after two strap pairs along its pin edge;
+- both levels routed to GDS with no routing or antenna violation, drc, lvs and `levels` passing at the top;
+- the IR drop of both levels, with the sum at every landing point under 2% in all eight placements;
+- the top's clock slew (48.0 ps against 60 ps) and M6 use over the inner banks;
+- the bank's views with the 5% derates in their input checks;
+- flat hold at SS and FF in both modes, scan shift through every chain, the netlist four-state runs, SLVT share, utilization and channels;
+- the hand-off views (`make views`), with the top's Liberty views still without derates (the figures in `doc/integration.rst`, `doc/budgets.rst` and `doc/bank_placements.rst` are those of build 879 and have not been renewed).
 
 Open, each with its figure in `signoff/pending`:
 
-- the bank's IR drop, 0.82% and 0.70% against 0.5%, at the pin edge east of the last strap pair;
-- the top's signal slew, 0.525 ns at 37 pins, at far-end repeaters on outer banks' outputs;
-- the top's clock slew, 72.8 ps at one pin;
-- flat setup at SS, -43.7 ps at 34 endpoints into the outer banks, with the bank's views carrying no OCV derate;
+- the top's hold, -0.94 ps at one endpoint into `u_bank2`, which the routed ECO would fix with one delay cell;
+- the top's signal slew, 0.388 ns at 20 pins, at the first repeater after an outer bank's output, up to 111 um away from the pin's height;
+- flat setup at SS, -37.5 ps at 184 endpoints into the outer banks, with the bank's views written at an ideal input edge;
+- the outer banks' clock arrival at FF, `u_bank0` at +32.4 ps against 30 ps;
 - the bank's port budgets, which no placement holds at its inputs;
-- the landing-point sum of both levels' drops, not yet worked out on the new grid's sign-off IR runs;
-- the top's `levels` check, open while the bank's `ir` is open;
-- the routed ECO (`make top-eco`), whose route of the changed nets has not yet finished on any top (`runs/top_eco.rst`), so it is not part of `make top`;
+- the routed ECO (`make top-eco`), whose route has not yet finished on any top, so it is not part of `make top`;
 - release 1.0, which waits for these.
 
 ## Documents
