@@ -174,3 +174,24 @@ What failed or went unchecked
   DRT-1231 by the time it stopped.
 - ``eco.tcl`` was run before a comment in it was reworded, and its
   commands are the same.
+
+Trial on the fifth build
+------------------------
+
+``make top-eco`` ran on a copy of the fifth build (``NUM_CORES=4``,
+nothing else routing). ``eco.tcl`` took a buffer out in front of
+``u_bank0`` and ``u_bank1`` and added one in front of ``u_bank4``, found
+61 hold endpoints and inserted 71 hold buffers, and legalized every
+changed cell in place::
+
+   top eco: u_bank0 registers +15.1 ps slow and +32.6 ps fast from the top, 7 delay buffers, change -1, leaves 17.0 ps
+   top eco: 115 cells changed, 0 of them moved, by 0.00 um at most
+   top eco: 224 nets to route again, wires of 109 cleared
+
+The detailed route then worked through every tile of the top, not only
+those of the 224 nets. After 14 minutes it stood at 30% of its first pass
+with 1,202 markers and 36.3 GB, and after 24 minutes at 40% with 1,322
+markers and 36.6 GB. It was then stopped, because the session had no time
+left for a route of the main flow's length (1 h 21 min on 12 threads) and
+a sign-off after it. The route of the changed nets alone therefore costs about as
+much as the main route, and it must run alone on this machine.
