@@ -46,6 +46,38 @@ proc tapir_middle {pin corner} {
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
+# Clock buffers in LVT
+# The plan puts flops and clock buffers in LVT. The repair after global
+# route buffered a long clock trunk net with an SLVT buffer (wire38049, a
+# BUFx16f, on the fifth build). Each buffer or inverter that drives a
+# clock net and is not LVT is swapped to its LVT twin, which has the same
+# footprint and pins, before the bank arrivals are measured, so that the
+# trim below sees the tree as it stays.
+set clock_swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|INV|CKINV)\w*_ASAP7_75t_)(SL|R)$} $master -> stem vt]} {
+    continue
+  }
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {!$drives_clock} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${stem}L]
+  if {$twin eq "NULL"} {
+    error "top eco: no LVT twin of $master for the clock buffer [$inst getName]"
+  }
+  puts "top eco: clock buffer [$inst getName] from $master to [$twin getName]"
+  $inst swapMaster $twin
+  incr clock_swaps
+}
+puts "top eco: $clock_swaps clock buffers swapped to LVT"
+
 source flow/tapir_rob/clock_balance.tcl
 set view_dir [file dirname [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tapir_bank_slow.lib]]
 set bank_tables [tapir_bank_tables $view_dir]
@@ -162,6 +194,143 @@ foreach bank [$block getInsts] {
   }
 }
 puts "top eco: $trimmed bank clock buffers taken out or added"
+
+# Repeaters at the top region's edge for the outer banks' outputs
+# An outer bank's output runs 144 um across the channel and the inner
+# bank, where no cell can stand, to the top region's edge. The main
+# flow's repair put the net's first repeater at the height of its far
+# load, up to 111 um above or below the bank pin, so the bank's driver
+# carried that run too, and 20 pins missed the 0.32 ns slew limit in
+# sign-off (0.388 ns at SS, fifth build). Each outer bank output whose
+# loads reach 80% of the limit on the extracted wires gets a repeater in
+# the top region at the pin's own height, 1 um in from the region's edge,
+# which then drives every load of the net.
+source flow/tapir_rob/geometry.tcl
+lassign [tapir_top_region_dbu] region_west region_east
+set die_box [$block getDieArea]
+set die_middle [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
+set inset [ord::microns_to_dbu 1.0]
+set edge_limit [expr {0.8 * 320.0}]
+set edge_repeaters 0
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "tapir_bank"} {
+    continue
+  }
+  set box [$bank getBBox]
+  if {[$box xMin] != [$die_box xMin] && [$box xMax] != [$die_box xMax]} {
+    continue
+  }
+  set west [expr {[$box xMax] < $die_middle}]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    set bank_load 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock] && [$load getInst] ne $bank} {
+        set bank_load 1
+      }
+      if {[$load isInputSignal] && [$load getInst] ne $bank} {
+        set pin [sta::find_pin [$load getName]]
+        lappend loads $pin
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    # A net that reaches another bank or a port keeps its route.
+    if {![llength $loads] || $worst <= $edge_limit || $bank_load || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      error "top eco: no place for [$iterm getName]"
+    }
+    set x [expr {$west ? $region_west + $inset : $region_east - $inset}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+      -buffer_name edge_repeater -net_name edge_line \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+    dict set rewired [$net getName] 1
+    dict set rewired [[[$buffer findITerm Y] getNet] getName] 1
+    puts [format "top eco: %s at %.1f ps, repeater %s at (%.2f, %.2f) for %d loads" [$iterm getName] $worst \
+      [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $loads]]
+    incr edge_repeaters
+  }
+}
+puts "top eco: $edge_repeaters repeaters at the region's edge for outer bank outputs"
+
+# Repeaters at the top region's edge for the bank inputs
+# The bank's timing views carry no slew limit on its pins, so neither the
+# flow's repair nor the top's sign-off looks at the edge that reaches a
+# bank input, while the bank's own input buffer behind the pin carries the
+# kit's 0.32 ns limit. On the fifth build's extracted wires 575 of the
+# 1,908 outer bank input pins (up to 867 ps) and 16 of the inner banks'
+# were over that limit, and the slow edge cost the flat run 37.5 ps of
+# setup through one net (xrsp_entry[21], a BUFx10 that feeds four banks,
+# 495 ps at u_bank7's pin), which the views, written at an ideal input
+# edge, do not show. With ECO_INPUT_SLEW set (in ps), each bank input
+# whose edge is over it gets a repeater of its own in the top region at
+# the pin's height, in one of three columns 1, 3 and 5 um in from the
+# region's edge so that the legalizer need not spread them far: for an
+# outer bank the wire is then the straight 144 um across the inner bank,
+# for an inner bank a few um. Nets driven by a port or by another bank
+# keep their route.
+# The step is off by default. At 288 ps (880 pins) and at 400 ps (245
+# pins) the incremental global route below was still in its maze passes
+# after 35 and 10 minutes on the fifth build, where 152 output repeaters
+# alone took under a minute (runs/top_eco.rst). These repeaters belong in
+# the main flow's long-net step, before the detailed route.
+set input_limit [expr {[info exists ::env(ECO_INPUT_SLEW)] ? $::env(ECO_INPUT_SLEW) : 1e30}]
+set input_repeaters 0
+set column [dict create 0 0 1 0]
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "tapir_bank"} {
+    continue
+  }
+  set box [$bank getBBox]
+  set outer [expr {[$box xMin] == [$die_box xMin] || [$box xMax] == [$die_box xMax]}]
+  set west [expr {[$box xMax] < $die_middle}]
+  set cell [expr {$outer ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $input_limit} {
+      continue
+    }
+    set step [expr {[dict get $column $west] % 3}]
+    dict incr column $west
+    set offset [expr {$inset + $step * [ord::microns_to_dbu 2.0]}]
+    set x [expr {$west ? $region_west + $offset : $region_east - $offset}]
+    lassign [$iterm getAvgXY] ok px y
+    if {!$ok} {
+      error "top eco: no place for [$iterm getName]"
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name edge_repeater -net_name edge_line \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+    dict set rewired [$net getName] 1
+    dict set rewired [[[$buffer findITerm Y] getNet] getName] 1
+    puts [format "top eco: %s at %.1f ps, repeater %s (%s) at (%.2f, %.2f)" [$iterm getName] $slew \
+      [$buffer getName] $cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr input_repeaters
+  }
+}
+puts "top eco: $input_repeaters repeaters at the region's edge for bank inputs"
 
 # Repair slew, then hold, on the extracted wires
 # The flow repaired with a 20% slew margin on fitted wire estimates, and a
@@ -301,6 +470,11 @@ foreach name [dict keys $touched] {
   }
 }
 puts "top eco: [dict size $touched] nets to route again, wires of $cleared cleared"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+# The repeaters bring about a thousand new nets to the region's edges. The
+# incremental route is allowed what overflow ten rounds leave, as in the
+# main flow's long-net step, and the report names where it stands; the
+# detailed router then has to clear it, and its marker count is checked.
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 puts "top eco: wrote 6_eco_placed.odb"
