@@ -61,6 +61,12 @@ check-scripts-fail:
 	  FLAT_TOP_NETLIST=$(FLAT_CASE)/tapir_rob.v FLAT_BANK_NETLIST=$(FLAT_CASE)/tapir_bank.v \
 	  FLAT_TOP_SPEF_SLOW=$(FLAT_CASE)/tapir_rob.spef FLAT_BANK_SPEF_SLOW=$(FLAT_CASE)/tapir_bank.spef \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl,setup slack)
+	$(call expect_failure,flat_timing,the small flat case with 150 fF on the net into u_bank0, \
+	  env FLAT_OUT=$(CHECKS_OUT)/bad/flat_timing_slew FLAT_THREADS=$(CHECK_THREADS) FLAT_CORNERS=slow \
+	  FLAT_MODES=func=tests/cases/checks/bank_budgets/late_input.sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_CASE)/tapir_rob.v FLAT_BANK_NETLIST=$(FLAT_CASE)/tapir_bank.v \
+	  FLAT_TOP_SPEF_SLOW=$(FLAT_CASE)/tapir_rob.spef FLAT_BANK_SPEF_SLOW=$(FLAT_CASE)/tapir_bank.spef \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl,slew slack)
 	@test -n "$(CHECK_BANK_NETLIST)" || { echo "check-scripts-fail: FAIL, no final netlist of tapir_bank to plant faults in"; exit 1; }
 	python3 scripts/netlist_fault.py $(CHECK_BANK_NETLIST) $(CHECKS_OUT)/bad/scan_enable_tied.v --tie-scan-enable
 	$(call expect_failure,scan_shift,the bank netlist with one scan enable tied low, \
@@ -73,12 +79,16 @@ check-scripts-fail:
 	$(call expect_failure,check_targets,a latency log with bank 5 over the bound, \
 	  python3 scripts/check_targets.py --only latency --bench-log tests/cases/checks/latency_over_bound.txt \
 	  --out $(CHECKS_OUT)/bad/check_targets,bank 5 takes 10 cycles)
+	@# The 150 fF load that makes the input late also breaks the slew limit,
+	@# so this flat run ends with its own failure (status 1) after writing
+	@# the bank pin times that the budget case reads; any other status stops.
 	env FLAT_OUT=$(CHECKS_OUT)/bad/bank_budgets_flat FLAT_THREADS=$(CHECK_THREADS) \
 	  FLAT_MODES=func=tests/cases/checks/bank_budgets/late_input.sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_CASE)/tapir_rob.v FLAT_BANK_NETLIST=$(FLAT_CASE)/tapir_bank.v \
 	  FLAT_TOP_SPEF_SLOW=$(FLAT_CASE)/tapir_rob.spef FLAT_BANK_SPEF_SLOW=$(FLAT_CASE)/tapir_bank.spef \
 	  FLAT_TOP_SPEF_FAST=$(FLAT_CASE)/tapir_rob.spef FLAT_BANK_SPEF_FAST=$(FLAT_CASE)/tapir_bank.spef \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl; \
+	  test $$? -le 1
 	$(call expect_failure,bank_budgets,the small flat case with the input of u_bank0 loaded to arrive late, \
 	  python3 scripts/bank_budgets.py --flat-timing $(CHECKS_OUT)/bad/bank_budgets_flat --modes func,over 450 ps)
 	python3 tests/cases/checks/landing_ir/write_case.py $(LANDING_CASE)/spread

@@ -171,7 +171,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
               dict set checks $check 1
               lappend results [list $mode $corner $check $wns $tns $violations]
               if {$wns < 0} {
-                lappend problems [format "%s/%s: %s slack %.1f ps, %d endpoints" $mode $corner $check $wns $violations]
+                lappend problems [format "%s/%s: %s slack %.1f ps, %d %s" $mode $corner $check $wns $violations [expr {$check eq "slew" ? "pins" : "endpoints"}]]
               }
             }
             PROBLEM {
@@ -179,7 +179,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
             }
           }
         }
-        foreach check {setup hold} {
+        foreach check {setup hold slew} {
           if {![dict exists $checks $check] && $status == 0} {
             lappend problems "$mode/$corner: no $check result in the session's output"
           }
@@ -406,6 +406,50 @@ foreach {check side} {setup max hold min} {
   }
 }
 say "worst paths in $report ([elapsed])"
+
+# Signal slew at every pin, inside each bank copy too
+# The bank's timing views carry no slew limit on its pins, so the top's
+# sign-off never judges the edge that reaches a bank's input buffer, whose
+# own pin carries the limit once both levels are read flat. The
+# specification's 0.32 ns holds at every pin, as the kit's Liberty also
+# gives it. The worst pin comes first, then the count of pins over.
+set_max_transition 320 [current_design]
+proc slew_lines {text} {
+  set rows {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)( \((VIOLATED|MET)\))?$} $line -> pin limit slew slack]} {
+      lappend rows [list $pin $limit $slew $slack]
+    } else {
+      problem "unread slew report line: $line"
+    }
+  }
+  return $rows
+}
+set worst_rows [slew_lines [capture {report_check_types -max_slew -digits 2}]]
+if {[llength $worst_rows] != 1} {
+  problem "the slew report names [llength $worst_rows] worst pins, not one"
+} else {
+  lassign [lindex $worst_rows 0] worst_pin limit worst_slew worst_slack
+  set over {}
+  if {$worst_slack < 0} {
+    set over [slew_lines [capture {report_check_types -max_slew -violators -digits 2}]]
+  }
+  puts [format "RESULT slew %.2f 0.0 %d" $worst_slack [llength $over]]
+  say [format "slew: worst %.1f ps at %s (limit %.1f ps), %d pins over" $worst_slew $worst_pin $limit [llength $over]]
+  set banks_over [dict create]
+  foreach row $over {
+    set pin [lindex $row 0]
+    set bank [expr {[regexp {^(u_bank[0-9]+)/} $pin -> name] ? $name : "top"}]
+    dict incr banks_over $bank
+  }
+  dict for {bank count} $banks_over {
+    say "  slew: $count pins over in $bank"
+  }
+}
 
 # Clock arrival at every register, by level
 # Each register's arrival is the middle of its early and late rising
