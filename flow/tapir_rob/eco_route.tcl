@@ -7,10 +7,17 @@ set block [ord::get_db_block]
 
 # Clear the nets named by an earlier try
 # A pin of an untouched net beside a changed cell can lose its access point,
-# and the router then stops with DRT-1231. That net loses its wires too and
-# the route starts again in a new session: a second detailed_route in the
-# same session keeps the stopped route's shapes in memory and reports
-# markers on wires that are no longer in the database.
+# and the router then stops with DRT-1231. The route then starts again in a
+# new session: a second detailed_route in the same session keeps the
+# stopped route's shapes in memory and reports markers on wires that are no
+# longer in the database.
+# Clearing only the named net did not serve the top: on the fifth build
+# each try spent 48 minutes on its first two passes and stopped in its
+# third on another untouched scan input (runs/top_eco.rst). After the
+# first stop every signal and clock wire is cleared, and the router lays
+# out the whole top again from the guides that the main route and the
+# incremental global route left, with fresh pin access, as the main route
+# does.
 set retry_file $::env(RESULTS_DIR)/6_eco_route_retry
 set access_file $::env(RESULTS_DIR)/6_eco_access_nets.txt
 file delete -force $retry_file
@@ -19,15 +26,28 @@ if {[file exists $access_file]} {
   set names [split [string trim [read $stream]] "\n"]
   close $stream
   foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {[$block findNet $name] eq "NULL"} {
       error "top eco: $access_file names $name, which is not a net"
+    }
+  }
+  set cleared 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      incr unguided
     }
   }
-  puts "top eco: wires of [llength $names] nets cleared after DRT-1231"
+  if {$unguided} {
+    error "top eco: $unguided nets to route have no global-route guide"
+  }
+  puts "top eco: DRT-1231 at [join $names {, }] before; wires of all $cleared nets cleared"
 }
 
 # Count the nets to route
