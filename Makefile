@@ -46,9 +46,10 @@ synth: bank-synth top-synth
 
 bank: bank-views
 
-# The top ends with the routed ECO, whose result replaces the base
-# 6_final files that sign-off reads (runs/top_eco.rst).
-top: top-eco
+# The routed ECO (make top-eco) stays out until its route of the changed
+# nets has finished clean once: on the fifth build each attempt stopped
+# at DRT-1231 in the router's third pass (runs/top_eco.rst).
+top: top-final
 
 # Both levels to GDS, sign-off of each, and the project's own checks
 signoff: bank top

@@ -560,3 +560,22 @@ Flat timing across the levels
        the design as the merged flow SDC.
      - sign-off ``constrained``; the top's sign-off ``slack`` in shift mode
        at FF
+   * - T10
+     - high
+     - Nothing judges the edge at a bank's input pin. The bank's views
+       carry no slew limit on its pins, so neither the top's repair nor its
+       sign-off ``electrical`` looks at it, while the bank's own input
+       buffer behind the pin carries the 0.32 ns limit once both levels
+       are read flat. On the fifth build's extracted wires 575 of the 1,908
+       outer bank input pins and 16 of the inner banks' were over 0.32 ns
+       (up to 867 ps), and 183 of the 184 flat setup misses ran through one
+       of them (``xrsp_entry[21]`` at 495 ps at ``u_bank7``, from a
+       ``BUFx10`` that feeds four banks).
+     - Flat timing checks slew at every pin, inside the bank copies too.
+       Each bank input over the limit gets a repeater of its own in the top
+       region, in the main flow's long-net step before the detailed route.
+       Open: a trial in the routed ECO at the pin's height (239 to 1,254
+       repeaters) left the incremental global route in its maze passes for
+       14 to 28 minutes until it was stopped; 152 output repeaters alone
+       took under a minute.
+     - ``make flat-timing`` (slew at every pin); flat setup at SS

@@ -210,6 +210,6 @@ $(TOP_ECO_STAMP): $(TOP_FINAL_STAMP)
 	touch $@
 
 # Picture of the routed top for the documents
-top-figure: $(TOP_ECO_STAMP)
+top-figure: $(TOP_FINAL_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/tapir_rob/figures.tcl RUN_LOG_NAME_STEM=6_6_figure \
 		FIGURE_STAGE=route

@@ -407,3 +407,12 @@ records beside this file describe the runs that decided something.
      - 0
      - 11,263 um2 of cells (65.7% with the banks)
      - Fifth build of both levels
+   * - top, routed ECO on the fifth build: LVT trunk, bank clock trim, 152 output repeaters at the region's edge
+     - ECO route (three attempts, each stopped at DRT-1231)
+     - +12.5 (before the route, new nets unextracted)
+     - 0
+     - +5.0 (before the route)
+     - 
+     - 751 after the third attempt's third pass
+     - 
+     - Routed ECO of the top

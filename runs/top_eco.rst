@@ -195,3 +195,137 @@ markers and 36.6 GB. It was then stopped, because the session had no time
 left for a route of the main flow's length (1 h 21 min on 12 threads) and
 a sign-off after it. The route of the changed nets alone therefore costs about as
 much as the main route, and it must run alone on this machine.
+
+ECO with repeaters at the region's edge, on the fifth build
+-----------------------------------------------------------
+
+``make top-eco THREADS=12`` ran on the fifth build's routed top, with
+nothing else routing. Three changes went into ``eco.tcl`` first:
+
+- The five SLVT buffers on the clock trunk (``wire38049`` to
+  ``wire38053``, all ``BUFx16f``, from the repair after global route) are
+  swapped to their LVT twins before the bank arrivals are measured, as
+  the plan puts clock buffers in LVT.
+- Each outer bank output whose loads reach 80% of the 0.32 ns limit on
+  the extracted wires gets a ``BUFx6f`` in the top region at the pin's
+  height, 1 um in from the region's edge, which then drives the net's
+  loads. That takes the vertical run to the far load, up to 111 um, off
+  the bank's driver. 152 outputs qualified, the 21 pins that missed the
+  limit among them.
+- Repeaters for the bank inputs are written but off unless
+  ``ECO_INPUT_SLEW`` is set (see the trials below).
+
+``eco.tcl`` then reported, on the flow's constraints with the SPEF of the
+unchanged nets::
+
+   top eco: 5 clock buffers swapped to LVT
+   top eco: u_bank0 registers +18.2 ps slow and +33.5 ps fast from the top, 7 delay buffers, change -1, leaves 18.0 ps
+   top eco: u_bank1 registers +13.2 ps slow and +30.1 ps fast from the top, 7 delay buffers, change -1, leaves 14.5 ps
+   top eco: 3 bank clock buffers taken out or added
+   top eco: 152 repeaters at the region's edge for outer bank outputs
+   top eco: 297 cells changed, 0 of them moved, by 0.00 um at most
+   top eco: 587 nets to route again, wires of 295 cleared
+
+Before the edits 21 pins missed the slew limit (worst 388.7 ps at
+``wire48942/A``), setup was +9.5 ps and hold -0.9 ps. After them no pin
+missed it, setup read +12.5 ps and hold +5.0 ps (129 hold buffers, 10
+repair buffers); the new nets carry no parasitics in that session
+(EST-0027), so these figures are estimates until the route is extracted.
+Every changed cell was legal in place (``check_placement -verbose``), with
+5.7 um of displacement at most, and the incremental global route took
+under a minute.
+
+The detailed route did not finish. Each attempt took about 2 minutes of
+pin access, 23 minutes for its first pass (9,803 markers) and 23 for its
+second (813 markers), and then stopped with DRT-1231 on a pin of a net
+that the ECO had not touched, the scan input or scan enable of a flop::
+
+   [ERROR DRT-1231] Pin u_commit/g_queue\[5\].record_q\[291\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_ingress/skid_data_q\[185\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_ingress/g_slot\[0\].data_q\[359\]$_DFF_P_/SE does not have access point
+
+After each stop ``mk/top.mk`` cleared the nets named so far and started
+the route again in a new session. The first attempt stopped in its third
+pass. The second repeated the first two passes almost exactly (9,805 and
+813 markers) and stopped late in its third. The third got through its
+third pass (751 markers) and stopped in its fourth, on a scan enable
+net. The fourth and last attempt was stopped by hand after about 7
+minutes, since it could not have ended in time for a sign-off in this
+session. From the first pin access to that stop the route took 2 h 47 min,
+and peak memory was 41.3 GB on 12 threads. Because of this ``make top`` still ends at
+``top-final``, and sign-off reads the fifth build's own routed top.
+
+``eco_route.tcl`` now clears every signal and clock wire after the first
+DRT-1231, and lays the whole top out again from the guides with fresh
+pin access, as the main route does (about 81 minutes there). It stops if
+a net to route has no guide. This change was not run.
+
+Repeaters for the bank inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe of the same extracted top found that the edge at a bank's input
+pin is never judged: the bank's views carry no slew limit on its pins.
+575 of the 1,908 outer bank input pins were over 0.32 ns (median 280 ps,
+worst 867 ps), and 16 of the inner banks'. A flat run of the functional
+mode at SS placed 183 of the 184 flat setup misses on one net,
+``xrsp_entry[21]``, driven by a ``BUFx10`` (``place28440``) that feeds
+four banks, with 493 and 495 ps at ``u_bank6`` and ``u_bank7``; the other
+miss (-4.0 ps) came through ``bdone_valid`` at ``u_bank1``, at 428 ps.
+Review finding T10 records this, and ``make flat-timing`` now checks
+slew at every pin, inside the bank copies too.
+
+A repeater of its own at the region's edge, at the pin's height, for each
+input over a threshold was tried in ``eco.tcl``. The edits were legal,
+but the incremental global route did not end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Input repeaters
+     - Nets to route
+     - Largest displacement
+     - Incremental global route
+   * - none (outputs only)
+     - 0
+     - 587
+     - 5.7 um
+     - under a minute
+   * - 256 ps, one column 1 um in
+     - 1,254
+     - 2,985
+     - 74.4 um
+     - stopped after about 21 minutes in its maze passes
+   * - 288 ps, three columns 1, 3 and 5 um in
+     - 869
+     - 2,249
+     - 72.1 um
+     - stopped after 28 minutes in its maze passes
+   * - 400 ps, three columns
+     - 239
+     - 1,070
+     - 70.7 um
+     - stopped after 14 minutes in its maze passes
+
+A stack trace of the 288 ps run showed FastRoute's ``mazeRouteMSMD``
+under ``updateDirtyRoutes``, with ``-allow_congestion`` and ten congestion
+iterations. A straight repeater-to-pin net at the pin's height gathers
+the crossings of the inner bank into the pins' band, where the old nets
+had spread over the bank's height; a fourth trial placed each repeater at
+the height where the net's global-route guide crosses the region's edge
+(all 869 nets had one), but it was stopped by the memory guard before its
+global route had run a minute, as the ECO's detailed route needed the
+memory.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ECO route finished, so nothing after it ran: no extraction, final
+  report, sign-off or flat run of the ECO's result.
+- Why untouched scan-input pins lose their access points in the third
+  pass was not found. The closure notes of the flow report the same
+  error on a smaller block, cured by clearing those nets, and a route
+  with every signal wire cleared and the guides kept as the fallback.
+- The input repeaters were judged at the incremental global route only;
+  their timing and the displacement of up to 74 um were not looked at
+  further.

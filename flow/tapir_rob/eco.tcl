@@ -276,11 +276,12 @@ puts "top eco: $edge_repeaters repeaters at the region's edge for outer bank out
 # outer bank the wire is then the straight 144 um across the inner bank,
 # for an inner bank a few um. Nets driven by a port or by another bank
 # keep their route.
-# The step is off by default. At 288 ps (880 pins) and at 400 ps (245
-# pins) the incremental global route below was still in its maze passes
-# after 35 and 10 minutes on the fifth build, where 152 output repeaters
-# alone took under a minute (runs/top_eco.rst). These repeaters belong in
-# the main flow's long-net step, before the detailed route.
+# The step is off by default. At 288 ps (869 repeaters) and at 400 ps
+# (239) the incremental global route below was still in its maze passes
+# after 28 and 14 minutes on the fifth build, when it was stopped, where
+# the 152 output repeaters alone took under a minute (runs/top_eco.rst).
+# These repeaters belong in the main flow's long-net step, before the
+# detailed route.
 set input_limit [expr {[info exists ::env(ECO_INPUT_SLEW)] ? $::env(ECO_INPUT_SLEW) : 1e30}]
 set input_repeaters 0
 set column [dict create 0 0 1 0]
