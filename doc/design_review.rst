@@ -579,3 +579,17 @@ Flat timing across the levels
        14 to 28 minutes until it was stopped; 152 output repeaters alone
        took under a minute.
      - ``make flat-timing`` (slew at every pin); flat setup at SS
+   * - T11
+     - high
+     - The bank's views give an output edge faster than the bank delivers.
+       The top's sign-off on the views put ``wire48942/A``, the first load
+       of an outer bank's output, at 388.7 ps at SS, and the flat run of the
+       same layouts at 670.7 ps. Flat, 54 top pins are over 0.32 ns at SS
+       (the worst behind bank outputs and scan outputs), against 20 in the
+       top's sign-off.
+     - Find where the view's output slew comes from (the bank's output
+       buffer at its own load, or the load that the view was written
+       with) and write the views at the load the top presents. Until then
+       the flat run is the judge of the top's slew. Open.
+     - ``make flat-timing`` (slew at every pin); the top's sign-off
+       ``electrical``

@@ -407,7 +407,7 @@ foreach {check side} {setup max hold min} {
 }
 say "worst paths in $report ([elapsed])"
 
-# Signal slew at every pin, inside each bank copy too
+# Check signal slew at every pin, inside each bank copy too
 # The bank's timing views carry no slew limit on its pins, so the top's
 # sign-off never judges the edge that reaches a bank's input buffer, whose
 # own pin carries the limit once both levels are read flat. The
@@ -441,13 +441,17 @@ if {[llength $worst_rows] != 1} {
   puts [format "RESULT slew %.2f 0.0 %d" $worst_slack [llength $over]]
   say [format "slew: worst %.1f ps at %s (limit %.1f ps), %d pins over" $worst_slew $worst_pin $limit [llength $over]]
   set banks_over [dict create]
+  set worst_over [dict create]
   foreach row $over {
-    set pin [lindex $row 0]
+    lassign $row pin limit slew slack
     set bank [expr {[regexp {^(u_bank[0-9]+)/} $pin -> name] ? $name : "top"}]
     dict incr banks_over $bank
+    if {![dict exists $worst_over $bank] || [llength [dict get $worst_over $bank]] < 3} {
+      dict lappend worst_over $bank [format "%s %.1f" $pin $slew]
+    }
   }
   dict for {bank count} $banks_over {
-    say "  slew: $count pins over in $bank"
+    say "  slew: $count pins over in $bank, worst [join [dict get $worst_over $bank] {, }]"
   }
 }
 

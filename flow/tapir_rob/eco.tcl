@@ -46,7 +46,7 @@ proc tapir_middle {pin corner} {
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
-# Clock buffers in LVT
+# Swap the clock buffers to LVT
 # The plan puts flops and clock buffers in LVT. The repair after global
 # route buffered a long clock trunk net with an SLVT buffer (wire38049, a
 # BUFx16f, on the fifth build). Each buffer or inverter that drives a
@@ -195,7 +195,7 @@ foreach bank [$block getInsts] {
 }
 puts "top eco: $trimmed bank clock buffers taken out or added"
 
-# Repeaters at the top region's edge for the outer banks' outputs
+# Repeat the outer banks' outputs at the region's edge
 # An outer bank's output runs 144 um across the channel and the inner
 # bank, where no cell can stand, to the top region's edge. The main
 # flow's repair put the net's first repeater at the height of its far
@@ -260,7 +260,7 @@ foreach bank [$block getInsts] {
 }
 puts "top eco: $edge_repeaters repeaters at the region's edge for outer bank outputs"
 
-# Repeaters at the top region's edge for the bank inputs
+# Repeat the bank inputs at the region's edge
 # The bank's timing views carry no slew limit on its pins, so neither the
 # flow's repair nor the top's sign-off looks at the edge that reaches a
 # bank input, while the bank's own input buffer behind the pin carries the

@@ -46,7 +46,7 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Figures come from the fifth build of both levels, made from an empty build folder with the flow scripts of commit 22dd118 (later commits up to this README's change documents, own checks and the hand-off views only; `runs/fifth_build.rst`). Bank figures come from `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed; `slack` failed on one hold endpoint; `clocks` failed only on its pending row, which nothing failed any more and which this commit removes (not run again alone); `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Figures come from the fifth build of both levels, made from an empty build folder with the flow scripts of commit 22dd118 (later commits up to this README's change documents, own checks and the hand-off views only; `runs/fifth_build.rst`). Bank figures come from `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed; `slack` failed on one hold endpoint; `clocks` failed only on its pending row, which nothing failed any more and which this commit removes (not run again alone); `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts; the flat slew figure comes from `make flat-timing` run again on them with the slew check of commit b227a98, which left setup and hold unchanged. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
@@ -57,7 +57,7 @@ Figures come from the fifth build of both levels, made from an empty build folde
 | hold at SS and FF, both modes | bank +10.1 ps at FF; top -0.94 ps at FF at one endpoint in both modes; flat +1.2 ps at FF in both modes | sign-off `slack`; `make flat-timing` | bank and flat met; top open |
 | clock arrival across levels, 30 ps from the top's mean at SS and FF | -21.7 to +14.8 ps at SS; -4.3 to +32.4 ps at FF (`u_bank0` over) | `check_targets.py` on flat timing | open |
 | static IR drop 2% (0.5% bank, 1.5% top) | bank 0.42% VDD, 0.38% VSS; top 0.71% VDD, 0.67% VSS; both levels at each landing point 1.22% at most | sign-off `ir`; `make landing-ir` | met |
-| signal slew 0.32 ns | bank 0.271 ns; top 0.388 ns at 20 pins at SS | sign-off `electrical` | bank met; top open |
+| signal slew 0.32 ns | bank 0.271 ns; top 0.388 ns at 20 pins at SS; flat 681 pins over at SS, worst 872.5 ps at an outer bank's input buffer | sign-off `electrical`; `make flat-timing` | bank met; top and flat open |
 | clock slew at TT, 60 ps at most | bank 24.4 ps; top 48.0 ps | sign-off `clocks` | met |
 | M6 over an inner bank, 75% | 64.8 to 68.0% at the worst cut | `5_1_m6_use` after global route | met |
 | bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | inputs up to 568.4 ps at SS and as early as -3.9 ps at FF | `make bank-budgets` | open |
@@ -94,6 +94,7 @@ Open, each with its figure in `signoff/pending`:
 - the outer banks' clock arrival at FF, `u_bank0` at +32.4 ps against 30 ps;
 - the bank's port budgets, which no placement holds at its inputs;
 - the routed ECO (`make top-eco`), so it is not part of `make top`: on the fifth build it swapped the trunk's five SLVT clock buffers to LVT, trimmed the outer banks' clocks, put a repeater at the region's edge for each of 152 outer bank outputs and added 129 hold buffers, all legal in place, but each of three route attempts stopped with DRT-1231 on an untouched scan pin, in its third or fourth pass, after 813 and then 751 markers (`runs/top_eco.rst`); the route now clears every wire after the first stop, which has not been run;
+- the edge at the bank outputs (review finding T11): flat timing puts 54 top pins over 0.32 ns at SS, the first load of an outer bank's output at 670.7 ps where the top's sign-off on the bank's views reads 388.7 ps;
 - the edge at the bank inputs (review finding T10): the bank's views carry no slew limit on their pins, and 575 of the 1,908 outer bank inputs were over 0.32 ns on the fifth build (up to 867 ps); `make flat-timing` now checks slew at every pin, and repeaters for these inputs in the ECO left its incremental global route in its maze passes for 14 to 28 minutes before it was stopped;
 - release 1.0, which waits for these.
 
