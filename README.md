@@ -46,7 +46,7 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Figures come from the fifth build of both levels, made from an empty build folder with the flow scripts of commit 22dd118 (later commits up to this README's change documents, own checks and the hand-off views only; `runs/fifth_build.rst`). Bank figures come from `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed; `slack` failed on one hold endpoint; `clocks` failed only on its pending row, which nothing failed any more and which this commit removes (not run again alone); `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts; the flat slew figure comes from `make flat-timing` run again on them with the slew check of commit b227a98, which left setup and hold unchanged. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Figures come from the fifth build of both levels, made from an empty build folder with the flow scripts of commit 22dd118 (later commits up to this README's change documents, own checks, the hand-off views and the routed ECO, which `make top` does not run, only; `runs/fifth_build.rst`). Bank figures come from `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed; `slack` failed on one hold endpoint; `clocks` failed only on its pending row, which nothing failed any more and which this commit removes (not run again alone); `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts; the flat slew figure comes from `make flat-timing` run again on them with the slew check of commit b227a98, which left setup and hold unchanged. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
