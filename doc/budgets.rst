@@ -11,8 +11,18 @@ top must match, lists the margin of each placement, and gives the
 constraints with which you can time the bank in its place. The bank's ports
 are described in :doc:`spec`.
 
-The figures on this page come from the build of both levels at commit
-879ffd2.
+The figures on this page come from the fifth build of both levels, made
+with the flow scripts of commit 22dd118, and from its sign-off runs, as the
+run record "Fifth build of both levels" gives them. That build is not
+signed off. It leaves open the top's hold (-0.94 ps at one endpoint into
+``u_bank2``) and signal slew (0.388 ns at 20 pins at the outer banks'
+outputs), flat setup at SS (-37.5 ps at 184 endpoints into the outer
+banks), ``u_bank0``'s clock arrival at FF (+32.4 ps against 30 ps), the
+port budgets below, which no placement holds at its inputs, the edge at the
+bank's inputs (review finding T10, see `Loads and slews`_), and the routed
+ECO of the top, which is not part of the build. These are the items of
+sign-off's pending list and of the "Closed and open" section of the project
+overview, and :doc:`integration` gives them with their figures.
 
 Budgets
 -------
@@ -84,6 +94,17 @@ at 50 fF, so that the far end of an outer bank's longest wires stays under
 the limit (:doc:`spec`, Wires across the inner banks). The budgets and
 sign-off keep 50 fF.
 
+Nothing judges the edge at the bank's input pins in the top's own timing
+(review finding T10). The bank's views carry no slew limit at its pins, so
+neither the top's repair nor its sign-off looks at it, while the
+bank's own input buffer behind the pin carries the 0.32 ns limit once both
+levels are read flat. On the fifth build 575 of the 1,908 outer bank input
+pins were over 0.32 ns, up to 867 ps, against about 140 ps assumed above.
+The worst flat setup path reaches ``u_bank7`` behind 86.5 fF of wire from
+one ``BUFx10`` that feeds four banks, and the bank's input buffer then takes
+226.7 ps. Flat timing now checks slew at every pin, inside the bank copies
+too.
+
 Clock insertion
 ---------------
 
@@ -102,27 +123,32 @@ early and late arrival, as flat timing takes it.
      - Late (ps)
    * - slow
      - 4,467
-     - 258.9
-     - 277.5
+     - 258.4
+     - 277.1
    * - typical
      - 4,467
-     - 193.9
-     - 207.6
+     - 193.4
+     - 207.0
    * - fast
      - 4,467
-     - 157.0
-     - 167.8
+     - 156.5
+     - 167.3
 
-The top must bring the edge to each bank's ``clk`` pin one middle
-insertion before its own mean arrival. At SS that mean is 687.8 ps, so with
-the drive-4 figure the edge is due at a bank's pin at about 428.9 ps. The
-specification lets a bank's registers lie within 30 ps of the top's mean.
+These are the bank's clock views of the fifth build, and the bank's
+sign-off gives the same middle figures. The top must bring the edge to each
+bank's ``clk`` pin one middle insertion before its own mean arrival. At SS
+that mean is 702.8 ps, so with the drive-4 figure the edge is due at a
+bank's pin at about 444.4 ps. The specification lets a bank's registers lie
+within 30 ps of the top's mean. In flat timing of the fifth build they lie
+from -21.7 to +14.8 ps of it at SS and from -4.3 to +32.4 ps at FF, where
+``u_bank0`` is over.
 
 A slower edge at the clock pin lengthens the insertion. An outer bank's
-clock pin lies across the inner bank, and on build 879 flat timing put the
-outer banks' insertion at 280 to 286 ps at SS, against 256 ps for the inner
-banks. The clock views therefore also tabulate the insertion at ten edges
-from 5 to 240 ps, and the top balances each bank on the figure for the edge
+clock pin lies across the inner bank. On the fifth build the flow's final
+clock report put the edge at the outer banks' clock pins at 55.4 to 60.5 ps
+at SS, against 11.3 ps at most at the inner banks', and their insertion at
+267.7 to 268.8 ps, against 255.6 ps. The clock views therefore also
+tabulate the insertion at ten edges from 5 to 240 ps, and the top balances each bank on the figure for the edge
 that its own pin sees. Each outer bank's pin is driven by a BUFx24 at the
 top region's edge, over a 0.16 um wire with double spacing on M6 and M7
 (:doc:`spec`, Clocking).
@@ -141,8 +167,10 @@ is the margin that the placement leaves.
 
 A negative slack is a miss, and each one stands among the open items of
 the build's sign-off. The outer banks keep the least setup margin on their
-inputs, because their wires cross the inner bank, and the outer banks of
-the lower row least of all. A hold path can appear in both directions of one bank: a bank's scan
+inputs, because their wires cross the inner bank. On the fifth build
+``u_bank7``, ``u_bank6`` and ``u_bank1`` miss, the two east banks most,
+where one ``BUFx10`` drives ``xrsp_entry[21]`` to four banks (run record
+"Routed ECO of the top", Repeaters for the bank inputs). A hold path can appear in both directions of one bank: a bank's scan
 output feeds its own next chain through the top, and that path leaves and
 enters the same bank.
 
@@ -160,8 +188,9 @@ budgets, drivers, loads, uncertainty and derates against the bank's clock
 pin. It adds the bank's insertion at the corner that you time, which it
 reads from the bank's clock view: the late insertion for setup and the
 early one for hold, as the bank's own constraints take them from a register
-at the mean. On the bank of commit 879ffd2 it gives the same hold slack as
-the bank's own constraints at SS and FF, and a setup slack within 0.7 ps.
+at the mean. On the bank of build 879 (commit 879ffd2) it gave the same
+hold slack as the bank's own constraints at SS and FF, and a setup slack
+within 0.7 ps. The comparison was not made on the bank of the fifth build.
 In OpenSTA, for the slow corner:
 
 .. code-block:: tcl

@@ -9,9 +9,14 @@ and time the block in your chip. The ports and their behaviour are
 described in :doc:`interface`, and the pin order of each edge in
 :doc:`pins`.
 
-The figures in this guide come from the build of both levels at commit
-879ffd2 and its sign-off runs. That build is not signed off, and the items
-it leaves open are listed at the end.
+The figures in this guide come from the fifth build of both levels, made
+with the flow scripts of commit 22dd118, and from its sign-off runs, as the
+run record "Fifth build of both levels" gives them. That build is not signed
+off. The bank's sign-off passes. The top's sign-off fails on one hold
+endpoint and leaves signal slew open, and flat timing of both levels misses
+setup. The items that it leaves open are listed at the end, as in
+sign-off's pending list and the "Closed and open" section of the project
+overview.
 
 Views
 -----
@@ -180,36 +185,40 @@ insertion delay, with the earliest and latest register, is:
    * - ``clk``
      - SS
      - 14,387
-     - 653.9
-     - 687.8
-     - 713.8
-     - 59.9
+     - 645.0
+     - 702.8
+     - 751.7
+     - 106.6
    * - ``clk``
      - FF
      - 14,387
-     - 384.6
-     - 408.9
-     - 436.1
-     - 51.5
+     - 382.5
+     - 416.4
+     - 454.1
+     - 71.7
    * - ``clk_csr``
      - SS
      - 98
-     - 683.9
-     - 690.0
-     - 697.9
-     - 14.0
+     - 688.1
+     - 694.0
+     - 702.3
+     - 14.2
    * - ``clk_csr``
      - FF
      - 98
-     - 401.0
+     - 400.0
      - 405.1
-     - 411.0
-     - 10.0
+     - 411.2
+     - 11.2
 
-The skew is the spread from the earliest to the latest register. The clock
-views give the same figures for every corner, TT included.
-The registers that drive or take a port are within 28.1 ps of the mean at
-SS and 27.1 ps at FF. Clock slew at TT is 45.7 ps at most.
+The skew is the spread from the earliest to the latest register. A
+register's arrival is the middle of its early and late arrival, as
+sign-off takes it. The figures are those of the fifth build's clock
+views, which give them for every corner, TT included. The top's sign-off
+and the flow's final clock report give the same means.
+The registers that drive or take a port are within 34.5 ps of the mean at
+SS and 37.4 ps at FF, and clock slew at TT is 48.0 ps at most, both from
+the top's sign-off (``clocks``) on the fifth build.
 
 Every port budget counts from the mean arrival at the block's registers.
 Balance your own registers that talk to the block to that arrival. Your
@@ -281,8 +290,8 @@ Hold ``scan_en`` high for the whole shift, at 10 ns on both clocks with
 their rising edges aligned. Your tester's pads and scan routing have 3 ns of
 the shift cycle on each side. Outside test, ``scan_en`` must be 0 and every
 ``scan_in`` held at 0, because the functional constraints assume both.
-Shifting through every chain was run on the routed netlist, and every chain
-delivered its pattern.
+Shifting through every chain was run on the routed netlist of the fifth
+build (``make scan-shift``), and every chain delivered its pattern.
 
 Port budgets
 ------------
@@ -359,26 +368,28 @@ pins are the parts of those straps under the pads.
    * - supply
      - 0.7 V at TT
    * - power at TT, functional workload
-     - 218.1 mW, of which 180.2 mW in the eight banks
+     - 221.6 mW, of which 181.1 mW in the eight banks
    * - mean current
-     - 311.5 mA, 4.6 mA a VDD bump on average
+     - 316.5 mA, 4.7 mA a VDD bump on average
    * - static IR drop, top
-     - 8.0% on VDD at ``u_bank6`` and 7.7% on VSS at ``u_bank0``, against
-       1.5%
+     - 0.71% on VDD at ``u_bank5`` and 0.67% on VSS at ``u_bank2``,
+       against 1.5%
    * - static IR drop, bank
-     - 37.1% on VDD at the address register file, against 0.5%
+     - 0.42% on VDD and 0.38% on VSS, both at the pin edge, against 0.5%
+   * - static IR drop, both levels at each landing point
+     - 1.22% at most in the eight placements, against 2%
 
 The power figure is sign-off's, on the testbench's workload run at the
-functional clocks, and the current follows from it at 0.7 V. The IR figures
-are sign-off's static analysis with ideal supplies at every bump. Both
-exceed their share of the 2% budget. On that build each bank was fed
-through single-rail M6 landing rows 0.16 um wide, and the register file
-drew 7.47 mA through one M5 strap. The grid has since changed. Each bank
-now takes both supplies on six M6 landing rows of two 0.416 um wires, with
-M5 straps of both supplies over every SRAM, and the top's M7 and M8 carry a
-strap of each supply every 3.6 um and 5 um (:doc:`spec`, Power grid). No
-routed build has been measured with it yet. Do not sign off your supply
-network against these figures.
+functional clocks, with each bank counted at the 22.64 mW of its own run,
+and the current follows from it at 0.7 V. The IR figures of each level are
+sign-off's static analysis with ideal supplies at every bump, and the sum at
+the landing points is that of ``make landing-ir`` on the same layouts. Each
+bank takes both supplies on six M6 landing rows of two 0.416 um wires, with
+M5 straps of both supplies over every SRAM and two more pairs along its pin
+edge, and the top's M7 and M8 carry a strap of each supply every 3.6 um and
+5 um (:doc:`spec`, Power grid). Both levels are within their share of the
+2% budget. The figures are static, with ideal supplies, so do not sign off
+your supply network against them alone.
 
 SRAM models
 -----------
@@ -412,15 +423,34 @@ ECC runs.
 Not run or not checked
 ----------------------
 
-- The build is not signed off. At the top, hold in scan shift misses by
-  0.16 ps at FF at one endpoint (``scan_in[4]`` into ``u_bank2``), and
-  signal slew is 0.376 ns at 54 pins at SS against 0.32 ns. Flat timing of
-  both levels misses hold at FF by 4.6 ps at 13 endpoints from
-  ``u_ingress`` into ``u_bank2``.
-- Three outer banks (``u_bank0``, ``u_bank1`` and ``u_bank7``) are clocked
-  40 to 43 ps after the top's mean at FF, against 30 ps.
-- IR drop fails at both levels, as above. Dynamic IR drop and
-  electromigration were not analysed.
+- The build is not signed off. The top's sign-off fails on hold, -0.94 ps
+  at FF in both modes at one of 32,806 endpoints, from
+  ``u_ingress/g_bus[2].data_q[1]`` into ``u_bank2/wdata[1]``. Its signal
+  slew is 0.388 ns at 20 pins at SS against 0.32 ns, each the first load of
+  an outer bank's output at the top region's edge.
+- Flat timing of both levels misses setup at SS by 37.5 ps at 184
+  endpoints into the outer banks, the worst from
+  ``u_xlat/g_response[1].entry_q[1]`` into ``u_bank7``'s register file,
+  while the top's sign-off on the bank's views meets setup. Flat hold meets
+  at SS and FF in both modes (+1.2 ps at FF).
+- Neither the top's repair nor its sign-off judges the edge at a bank's
+  input pins (review finding T10). The bank's views carry no slew limit at
+  its pins, and on the fifth build 575 of the 1,908 outer bank input pins were over
+  0.32 ns, up to 867 ps. Flat timing now checks slew at every pin, inside
+  the bank copies too.
+- ``u_bank0``'s registers are clocked 32.4 ps after the top's mean at FF,
+  against 30 ps, and ``u_bank1``'s 29.0 ps. At SS the banks lie from
+  -21.7 to +14.8 ps.
+- No placement holds the bank's input budgets: inputs arrive up to
+  568.4 ps after the bank's mean clock at SS, against 450 ps, and as early
+  as -3.9 ps at FF, against 25 ps (:doc:`budgets`).
+- The routed ECO of the top, which would add the hold buffer, trim the
+  outer banks' clocks and put a repeater at the region's edge for each
+  outer bank output, is not part of the build. None of its detailed routes
+  has finished (run record "Routed ECO of the top").
+- Dynamic IR drop and electromigration were not analysed.
 - The abstracts were not checked by a chip-level DRC or LVS run, and the
-  Liberty models were not compared with flat timing of the netlist.
+  Liberty models were not compared with flat timing of the netlist. The
+  top's Liberty models leave the 5% derates out of their checks, while the
+  bank's views carry them in their input checks.
 - The SRAM cells are empty and their timing is estimated, as above.
