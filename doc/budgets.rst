@@ -148,8 +148,8 @@ clock pin lies across the inner bank. On the fifth build the flow's final
 clock report put the edge at the outer banks' clock pins at 55.4 to 60.5 ps
 at SS, against 11.3 ps at most at the inner banks', and their insertion at
 267.7 to 268.8 ps, against 255.6 ps. The clock views therefore also
-tabulate the insertion at ten edges from 5 to 240 ps, and the top balances each bank on the figure for the edge
-that its own pin sees. Each outer bank's pin is driven by a BUFx24 at the
+tabulate the insertion at ten edges from 5 to 240 ps, and the top balances
+each bank on the figure for the edge that its own pin sees. Each outer bank's pin is driven by a BUFx24 at the
 top region's edge, over a 0.16 um wire with double spacing on M6 and M7
 (:doc:`spec`, Clocking).
 
@@ -170,8 +170,8 @@ the build's sign-off. The outer banks keep the least setup margin on their
 inputs, because their wires cross the inner bank. On the fifth build
 ``u_bank7``, ``u_bank6`` and ``u_bank1`` miss, the two east banks most,
 where one ``BUFx10`` drives ``xrsp_entry[21]`` to four banks (run record
-"Routed ECO of the top", Repeaters for the bank inputs). A hold path can appear in both directions of one bank: a bank's scan
-output feeds its own next chain through the top, and that path leaves and
+"Routed ECO of the top", Repeaters for the bank inputs). A hold path can
+appear in both directions of one bank: a bank's scan output feeds its own next chain through the top, and that path leaves and
 enters the same bank.
 
 ``scripts/bank_placements.py`` writes the table from the final netlists

@@ -435,9 +435,15 @@ Not run or not checked
   at SS and FF in both modes (+1.2 ps at FF).
 - Neither the top's repair nor its sign-off judges the edge at a bank's
   input pins (review finding T10). The bank's views carry no slew limit at
-  its pins, and on the fifth build 575 of the 1,908 outer bank input pins were over
-  0.32 ns, up to 867 ps. Flat timing now checks slew at every pin, inside
-  the bank copies too.
+  its pins, and on the fifth build 575 of the 1,908 outer bank input pins
+  were over 0.32 ns, up to 867 ps. Flat timing now checks slew at every
+  pin, inside the bank copies too, and puts 681 pins over the limit at SS
+  (worst 872.5 ps at an outer bank's input buffer).
+- The bank's views give an output edge faster than the bank delivers
+  (review finding T11). Flat timing puts 54 of the top's own pins over
+  0.32 ns at SS, the first load of an outer bank's output at 670.7 ps,
+  where the top's sign-off on the views reads 388.7 ps. Judge the slew
+  at the bank's outputs by flat timing.
 - ``u_bank0``'s registers are clocked 32.4 ps after the top's mean at FF,
   against 30 ps, and ``u_bank1``'s 29.0 ps. At SS the banks lie from
   -21.7 to +14.8 ps.
