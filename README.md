@@ -84,16 +84,17 @@ Closed on this build:
 - the top's clock slew (48.0 ps against 60 ps) and M6 use over the inner banks;
 - the bank's views with the 5% derates in their input checks;
 - flat hold at SS and FF in both modes, scan shift through every chain, the netlist four-state runs, SLVT share, utilization and channels;
-- the hand-off views (`make views`), with the top's Liberty views still without derates (the figures in `doc/integration.rst`, `doc/budgets.rst` and `doc/bank_placements.rst` are those of build 879 and have not been renewed).
+- the hand-off views (`make views`), with the top's Liberty views still without derates, and the integration guide, the port budgets and the bank placements table (`doc/integration.rst`, `doc/budgets.rst`, `doc/bank_placements.rst`) brought up to the fifth build;
+- a slew check at every pin in `make flat-timing`, the bank copies' own pins included, seen to fail on its bad input in `make check-scripts-fail`.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's hold, -0.94 ps at one endpoint into `u_bank2`, which the routed ECO would fix with one delay cell;
+- the top's hold, -0.94 ps at one endpoint into `u_bank2`, which the routed ECO repairs (+5.0 ps before its route);
 - the top's signal slew, 0.388 ns at 20 pins, at the first repeater after an outer bank's output, up to 111 um away from the pin's height;
 - flat setup at SS, -37.5 ps at 184 endpoints into the outer banks, with the bank's views written at an ideal input edge;
 - the outer banks' clock arrival at FF, `u_bank0` at +32.4 ps against 30 ps;
 - the bank's port budgets, which no placement holds at its inputs;
-- the routed ECO (`make top-eco`), so it is not part of `make top`: on the fifth build it swapped the trunk's five SLVT clock buffers to LVT, trimmed the outer banks' clocks, put a repeater at the region's edge for each of 152 outer bank outputs and added 129 hold buffers, all legal in place, but each of three route attempts stopped with DRT-1231 on an untouched scan pin, in its third or fourth pass, after 813 and then 751 markers (`runs/top_eco.rst`); the route now clears every wire after the first stop, which has not been run;
+- the routed ECO (`make top-eco`), which is not part of `make top`. On the fifth build it swapped the trunk's five SLVT clock buffers to LVT, trimmed the outer banks' clocks, put a repeater at the region's edge for each of 152 outer bank outputs and added 129 hold buffers, all legal in place, but each of three route attempts stopped with DRT-1231 on an untouched scan pin, in its third or fourth pass, after 813 and then 751 markers (`runs/top_eco.rst`); the route now clears every wire after the first stop, which has not been run;
 - the edge at the bank outputs (review finding T11): flat timing puts 54 top pins over 0.32 ns at SS, the first load of an outer bank's output at 670.7 ps where the top's sign-off on the bank's views reads 388.7 ps;
 - the edge at the bank inputs (review finding T10): the bank's views carry no slew limit on their pins, and 575 of the 1,908 outer bank inputs were over 0.32 ns on the fifth build (up to 867 ps); `make flat-timing` now checks slew at every pin, and repeaters for these inputs in the ECO left its incremental global route in its maze passes for 14 to 28 minutes before it was stopped;
 - release 1.0, which waits for these.
