@@ -574,10 +574,10 @@ Flat timing across the levels
      - Flat timing checks slew at every pin, inside the bank copies too.
        Each bank input over the limit gets a repeater of its own in the top
        region, in the main flow's long-net step before the detailed route.
-       Open: a trial in the routed ECO at the pin's height (239 to 1,254
-       repeaters) left the incremental global route in its maze passes for
-       14 to 28 minutes until it was stopped; 152 output repeaters alone
-       took under a minute.
+       Open. Trials in the routed ECO (239 to 1,254 repeaters, at the
+       pin's height or at the guide's crossing) left the incremental global
+       route in its maze passes for 14 to 31 minutes until it was stopped,
+       where 152 output repeaters alone took under a minute.
      - ``make flat-timing`` (slew at every pin); flat setup at SS
    * - T11
      - high

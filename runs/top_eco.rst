@@ -306,16 +306,22 @@ but the incremental global route did not end:
      - 1,070
      - 70.7 um
      - stopped after 14 minutes in its maze passes
+   * - 288 ps, at the guide's crossing of the region's edge
+     - 869
+     - 2,249
+     - not looked at
+     - stopped after 31 minutes in its maze passes
 
 A stack trace of the 288 ps run showed FastRoute's ``mazeRouteMSMD``
 under ``updateDirtyRoutes``, with ``-allow_congestion`` and ten congestion
 iterations. A straight repeater-to-pin net at the pin's height gathers
 the crossings of the inner bank into the pins' band, where the old nets
-had spread over the bank's height; a fourth trial placed each repeater at
-the height where the net's global-route guide crosses the region's edge
-(all 869 nets had one), but it was stopped by the memory guard before its
-global route had run a minute, as the ECO's detailed route needed the
-memory.
+had spread over the bank's height. A fourth trial at 288 ps therefore
+placed each repeater at the height where the net's global-route guide
+crosses the region's edge (all 869 nets had one), which keeps the old
+crossings. Its incremental global route was still in its maze passes
+after 31 minutes, when it was stopped, so the pins' band is not the cause,
+and the cause was not found.
 
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -96,7 +96,7 @@ Open, each with its figure in `signoff/pending`:
 - the bank's port budgets, which no placement holds at its inputs;
 - the routed ECO (`make top-eco`), which is not part of `make top`. On the fifth build it swapped the trunk's five SLVT clock buffers to LVT, trimmed the outer banks' clocks, put a repeater at the region's edge for each of 152 outer bank outputs and added 129 hold buffers, all legal in place, but each of three route attempts stopped with DRT-1231 on an untouched scan pin, in its third or fourth pass, after 813 and then 751 markers (`runs/top_eco.rst`); the route now clears every wire after the first stop, which has not been run;
 - the edge at the bank outputs (review finding T11): flat timing puts 54 top pins over 0.32 ns at SS, the first load of an outer bank's output at 670.7 ps where the top's sign-off on the bank's views reads 388.7 ps;
-- the edge at the bank inputs (review finding T10): the bank's views carry no slew limit on their pins, and 575 of the 1,908 outer bank inputs were over 0.32 ns on the fifth build (up to 867 ps); `make flat-timing` now checks slew at every pin, and repeaters for these inputs in the ECO left its incremental global route in its maze passes for 14 to 28 minutes before it was stopped;
+- the edge at the bank inputs (review finding T10): the bank's views carry no slew limit on their pins, and 575 of the 1,908 outer bank inputs were over 0.32 ns on the fifth build (up to 867 ps); `make flat-timing` now checks slew at every pin, and repeaters for these inputs in the ECO left its incremental global route in its maze passes for 14 to 31 minutes before it was stopped;
 - release 1.0, which waits for these.
 
 ## Documents
