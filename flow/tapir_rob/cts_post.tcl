@@ -153,8 +153,14 @@ puts [format "cts_post: %d delay buffers on clk_csr add %.1f ps, gap now %.1f ps
 source flow/tapir_rob/edge_repeaters.tcl
 
 # Measure the budgets from the new arrivals, then repair and legalize
+# The repeaters leave new wires between their drivers and the edge, which
+# the design repair sees before the hold repair buffers behind them: on
+# the sixth build, without it, 248 pins were over the slew limit on the
+# placement estimate after the tree.
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+tapir_estimate_parasitics
+repair_design_helper
 tapir_estimate_parasitics
 repair_timing_helper
 detailed_placement

@@ -13,23 +13,33 @@
 #
 # So each such wire is cut at the region's edge, at the pin's own height,
 # before the global route:
-# - every input of a bank whose driver stands more than INPUT_REACH from
-#   that point gets a repeater there that drives the pin alone. For an
-#   inner bank the point is beside the pin, and the wire to it lies in the
-#   region's rows, where the flow's repair sees the repeater's own limit.
+# - every input of an outer bank gets a repeater there that drives the pin
+#   alone, unless its driver is already a buffer or inverter of at least
+#   six times the unit drive within INPUT_REACH of that point. The run
+#   from that point to the pin is the same 144 um wherever the driver
+#   stands; the sixth build chose by the driver's distance alone, and 129
+#   outer bank inputs, each driven by a BUFx4 or a gate a few um inside
+#   the edge, stayed over the limit in the flat run (up to 700 ps, behind
+#   up to 90 um more of wire inside the bank to its input buffer).
+# - every input of an inner bank whose driver stands more than
+#   INNER_REACH from that point gets one. The point is beside the pin, and
+#   the wire to it lies in the region's rows, where the flow's repair sees
+#   the repeater's own limit.
 # - every output of an outer bank whose farthest load stands more than
 #   OUTPUT_REACH from that point gets a repeater there that drives all its
-#   loads, unless the net also reaches a port or another bank.
+#   loads, unless the net also reaches a port or another bank. On the
+#   sixth build a reach of 40 um left seven first loads 36 to 41 um above
+#   or below the pin at 0.36 ns in sign-off, so the reach is now 20 um.
 # Inputs driven by a port, a bank or a tie cell keep their wires. The
-# repeaters stand in three columns, 1, 2 and 3 um in from the edge, so the
+# repeaters stand in four columns, 1 to 4 um in from the edge, so the
 # legalizer need not spread them far; the long-net step after the global
-# route sizes them on its parasitics.
+# route sizes them and the wires that feed them on its parasitics.
 
 source flow/tapir_rob/geometry.tcl
 
 set edge_input_reach [ord::microns_to_dbu 40]
 set edge_inner_reach [ord::microns_to_dbu 80]
-set edge_output_reach [ord::microns_to_dbu 40]
+set edge_output_reach [ord::microns_to_dbu 20]
 set edge_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 if {$edge_cell eq "NULL"} {
   error "edge_repeaters: no BUFx6f_ASAP7_75t_L in the libraries"
@@ -78,7 +88,7 @@ foreach bank $banks {
     }
 
     # The repeater's place: the edge column, at the pin's height
-    set step [expr {[dict get $edge_column $west] % 3}]
+    set step [expr {[dict get $edge_column $west] % 4}]
     set inset [ord::microns_to_dbu [expr {1.0 + $step}]]
     set x [expr {$west ? $edge_west + $inset : $edge_east - $inset - [$edge_cell getWidth]}]
     lassign [tapir_edge_xy $iterm] pin_x y
@@ -95,8 +105,13 @@ foreach bank $banks {
         continue
       }
       lassign [tapir_edge_xy $driver] driver_x driver_y
-      set reach [expr {$outer ? $edge_input_reach : $edge_inner_reach}]
-      if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} {
+      set near [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$outer} {
+        set strong [regexp {^(BUF|INV)x([0-9]+)} [[[$driver getInst] getMaster] getName] -> family drive]
+        if {$strong && $drive >= 6 && $near <= $edge_input_reach} {
+          continue
+        }
+      } elseif {$near <= $edge_inner_reach} {
         continue
       }
       set loads [list [sta::find_pin [$iterm getName]]]

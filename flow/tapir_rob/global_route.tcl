@@ -98,3 +98,49 @@ foreach {west east} {u_bank0 u_bank2 u_bank4 u_bank6} {
   tapir_low_layers_off "the channel between $west and $east" [expr {[$west_box xMax] + $strip}] $low \
     [expr {[$east_box xMin] - $strip}] $high
 }
+
+# Block M2 and M3 in the channels for the detailed router too
+# The adjustments above bind the global route only. On the sixth build the
+# detailed router still ran outer bank wires on M2 along the 0.6 um strips
+# that the adjustments leave beside each bank's edge, off their M6 guides:
+# pred_entry[5] to u_bank1 ran 130 um of M2 at y 89.2 um, under the north
+# inner bank's edge at 89.9 um, and its far end was 0.59 ns slow in the
+# flat run. The channels hold no rows and no cell pins, and the banks' pins
+# stand on M4 and M5 at the edges that face the top region, so routing
+# blockages on M2 and M3 over each row channel, from bank edge to bank
+# edge, and over the two channels beside the outer banks, take nothing
+# that a route needs. Each row channel's blockage stops 1 um short of its
+# ends, so that no via or line end of a cell beside it is touched. The
+# blockages live in the database; a second reading of this file, by the
+# long-net step, finds them there and adds none.
+proc tapir_block_low_layers {block name x0 y0 x1 y1} {
+  foreach layer_name {M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [$box xMin] == $x0 && [$box yMin] == $y0
+          && [$box xMax] == $x1 && [$box yMax] == $y1} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
+  }
+  puts [format "global_route: M2 and M3 blocked over %s, x %.3f to %.3f um, y %.3f to %.3f um" $name \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+}
+set end_gap [ord::microns_to_dbu 1.0]
+foreach {south north} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7} {
+  set south_box [[$block findInst $south] getBBox]
+  set north_box [[$block findInst $north] getBBox]
+  tapir_block_low_layers $block "the row channel of $south and $north" [expr {[$south_box xMin] + $end_gap}] \
+    [$south_box yMax] [expr {[$south_box xMax] - $end_gap}] [$north_box yMin]
+}
+foreach {west east} {u_bank0 u_bank2 u_bank4 u_bank6} {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  tapir_block_low_layers $block "the channel between $west and $east" [$west_box xMax] [$die yMin] \
+    [$east_box xMin] [$die yMax]
+}

@@ -69,8 +69,12 @@ proc net_slews {net} {
   return $worst
 }
 
-# Pick the nets that cross an inner bank, or reach a bank's pin from
-# farther than a bank's width
+# Pick the nets that cross an inner bank, reach a bank's pin from farther
+# than a bank's width, or feed an edge repeater (edge_repeaters.tcl) from
+# farther than 40 um. The last kind has no bank pin, and on the sixth
+# build one of them, release_valid[23], ran 170 um on M6 to its repeater
+# and was 0.36 ns slow at it in sign-off.
+set ::tapir_edge_reach [ord::microns_to_dbu 40]
 proc long_nets {block inner_spans reach} {
   set found {}
   foreach net [$block getNets] {
@@ -80,10 +84,14 @@ proc long_nets {block inner_spans reach} {
     set xs {}
     set ys {}
     set bank 0
+    set edge 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} {
         set bank 1
+      }
+      if {[$iterm isInputSignal] && [string match edge_repeater* [$inst getName]]} {
+        set edge 1
       }
       lassign [$iterm getAvgXY] ok x y
       if {!$ok} {
@@ -100,7 +108,7 @@ proc long_nets {block inner_spans reach} {
     set low [tcl::mathfunc::min {*}$xs]
     set high [tcl::mathfunc::max {*}$xs]
     set span [expr {$high - $low + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set long [expr {$bank && $span >= $reach}]
+    set long [expr {($bank && $span >= $reach) || ($edge && $span >= $::tapir_edge_reach)}]
     foreach inner $inner_spans {
       if {$low <= [lindex $inner 0] && $high >= [lindex $inner 1]} {
         set long 1
