@@ -624,7 +624,12 @@ requirements and the plan, on the sixth build's tree and global route.
        which the 40 um rule skips.
      - Choose the nets by their bank pin's slew on the global route's
        parasitics, measure again after the reroute, and fail the step while
-       a bank pin is over 0.32 ns. Open.
+       a bank pin is over 0.32 ns. Open. The seventh build cuts every outer
+       bank input at the edge unless its driver is a buffer or inverter of
+       drive 6 or more within 40 um (1,890 repeaters), and the long-net
+       step counts the wires that feed a repeater; at its global route 23
+       nets stay over 0.32 ns at a bank pin after the step (worst
+       0.423 ns), so the measured rule is still to do.
      - the ``size_long_nets: after:`` lines of the global route;
        ``make flat-timing`` (slew at every pin)
    * - U2
@@ -632,7 +637,10 @@ requirements and the plan, on the sixth build's tree and global route.
      - M6 over the inner banks now stands at 74.7% at ``u_bank4`` against
        the 75% budget (71.5% in the trial route without repeaters, 68.0%
        on the fifth build). Any further wire across an inner bank, or a
-       wide rule on the long nets, has about four tracks left.
+       wide rule on the long nets, has about four tracks left. On the
+       seventh build's global route it is over: 75.3% at ``u_bank2`` and
+       75.8% at ``u_bank4``, once M2 and M3 were blocked in the 0.6 um
+       strips beside the banks' edges.
      - Move part of each outer bus into the inner row channel on M4, as the
        plan allows, before anything else crosses the inner banks. Open.
      - ``5_1_m6_use`` of the global route
@@ -663,7 +671,9 @@ requirements and the plan, on the sixth build's tree and global route.
        repair. The tree's timing lists 248 pins over 0.32 ns, 20 of them
        repeater inputs (up to 563.6 ps), so the 10,228 hold buffers are
        chosen on those edges.
-     - Run the flow's design repair right after the repeaters. Open.
+     - Run the flow's design repair right after the repeaters. In the
+       design since the seventh build (``cts_post.tcl``): it repaired 82
+       slew misses with 141 buffers before the hold repair.
      - max slew in the tree's timing report
    * - U6
      - low
@@ -707,5 +717,57 @@ requirements and the plan, on the sixth build's tree and global route.
        so a few gcell edges may carry a wrapped capacity that "no overflow"
        does not cover. The layer and region were not traced.
      - Find the adjustment that goes below zero, clamp it, and fail the
-       stage on ``GRT-0113``. Open.
+       stage on ``GRT-0113``. Open. The seventh build's route prints the
+       same 298.
      - ``5_1_grt.log``
+   * - U12
+     - high
+     - The layer adjustments that keep M2 and M3 out of the channels bind
+       the global route only, and they stop 0.6 um short of each bank
+       edge. On the sixth build the detailed router ran outer bank wires
+       off their M6 guides on M2 in those strips: ``pred_entry[5]`` into
+       ``u_bank1`` ran 130 um of M2 at y 89.2 um, 0.7 um under the north
+       inner bank's edge, and ``chain_hash[88]`` into ``u_bank7`` 129 um,
+       and their far ends were up to 0.59 ns slow in the flat run.
+     - Routing blockages on M2 and M3 over every row channel, from bank
+       edge to bank edge and 1 um short of its ends, and over the two
+       channels beside the outer banks (``global_route.tcl``). In the
+       design since the seventh build.
+     - the per-layer wire lengths of the worst bank nets on the routed
+       top; ``make flat-timing`` (slew at every pin)
+   * - U13
+     - medium
+     - The hold repair after the global route cannot reach its 15 ps
+       margin on every path: on the seventh build it stopped at -1.7 ps at
+       ``u_commit/g_queue[5].record_q[548]`` (``RSZ-0064``), and on the
+       sixth the detailed route's extraction took the worst register path
+       16.6 ps below the global route's estimate
+       (``u_ingress/skid_data_q[230]`` to ``head_data_q[230]``): its
+       launch clock, behind the skid gate, came out 17.7 ps earlier and
+       its capture clock, behind a 44 ps wire to the head gate's first
+       balance buffer, only 6.2 ps earlier.
+     - A clock wire estimate fitted to the routed tree, as the signal
+       wires were, and the routed ECO for what remains. Open.
+     - sign-off ``slack`` (hold at FF)
+   * - U14
+     - high
+     - The seventh build's detailed route ended on 11 metal spacing markers
+       on M5, each between a top net and the M5 obstruction of a south
+       inner bank at its north edge (y 80.184 um), where the new M2 and M3
+       blockage of the row channel begins; the sixth build, without the
+       blockage, routed clean. Sign-off's ``routing`` fails on them. The
+       shapes were not traced.
+     - Trace the shapes; stop the blockage short of the bank edges, or
+       give the router the access it needs there, and route again. Open.
+     - sign-off ``routing``; ``5_route_drc.rpt``
+   * - U15
+     - medium
+     - An outer bank output whose only load already stands at the region's
+       edge, at the pin's height, gets no repeater, rightly, but the bank's
+       output driver then carries the 144 um across the inner bank alone.
+       Six such pins (``BUFx3`` and ``BUFx5`` loads) are over 0.32 ns in the
+       seventh build's sign-off, up to 0.347 ns, on wires routed on M4
+       rather than M6.
+     - Keep these outputs on M6 over the inner bank, or strengthen the
+       bank's output drivers on its outer placements' buses. Open.
+     - sign-off ``electrical``

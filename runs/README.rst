@@ -425,3 +425,12 @@ records beside this file describe the runs that decided something.
      - 0
      - 11,411 um2 of cells
      - Sixth build of the top
+   * - top, seventh build: every outer bank input cut at the edge, M2 and M3 blocked in the channels for both routers
+     - full sign-off
+     - +7.1
+     - 0
+     - -2.6
+     - 0
+     - 11
+     - 11,591 um2 of cells
+     - Seventh build of the top

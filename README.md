@@ -12,8 +12,9 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 
 ![Routed top level with the eight banks](doc/figures/tapir_rob_route.png)
 
-The block is not signed off. Both levels are routed to GDS with no routing
-violation, and the open items are listed below and in `signoff/pending`.
+The block is not signed off. Both levels are routed to GDS; the top's last
+route left 11 router markers at the inner banks' edges, and the open items are
+listed below and in `signoff/pending`.
 
 ## Test command
 
@@ -46,25 +47,25 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the sixth build of the top on that bank, made with the flow scripts of commit 94ee28b from the clock tree on (`runs/top_sixth_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF OPEN, 27 checks passed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 on each of the eight banks, on RTL and on both levels' netlists | bench `latency`; `check_targets.py` | met |
-| core clock 850 MHz at SS | bank +15.9 ps; top -5.6 ps at one endpoint into `u_bank6`; flat -41.2 ps at 32 endpoints into the outer banks | sign-off `slack`; `make flat-timing` | bank met; top and flat open |
-| hold at SS and FF, both modes | bank +10.1 ps at FF; top -1.3 ps at FF at 6 endpoints in both modes; flat -1.3 ps at FF at 5 | sign-off `slack`; `make flat-timing` | bank met; top and flat open |
-| clock arrival across levels, 30 ps from the top's mean at SS and FF | -18.8 to +21.6 ps over both corners | `check_targets.py` on flat timing | met |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.42% VDD, 0.38% VSS; top 1.03% VDD, 0.87% VSS; both levels at each landing point 1.22% at most | sign-off `ir`; `make landing-ir` | met |
-| signal slew 0.32 ns | bank 0.271 ns; top 0.360 ns at 8 pins at SS; flat 156 pins over at SS, worst 699.8 ps at an outer bank's input buffer | sign-off `electrical`; `make flat-timing` | bank met; top and flat open |
-| clock slew at TT, 60 ps at most | bank 24.4 ps; top 46.2 ps | sign-off `clocks` | met |
-| M6 over an inner bank, 75% | 73.2 to 74.7% at the worst cut | `5_1_m6_use` after global route | met |
-| bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | inputs up to 566.6 ps at SS | `make bank-budgets` | open |
+| core clock 850 MHz at SS | bank +15.9 ps; top +7.1 ps; flat -5.8 ps at 4 endpoints into `u_bank6`'s register file | sign-off `slack`; `make flat-timing` | bank and top met; flat open |
+| hold at SS and FF, both modes | bank +10.1 ps at FF; top -2.6 ps at FF at 8 endpoints in both modes; flat -2.6 ps at FF at 8 (the top's own) | sign-off `slack`; `make flat-timing` | bank met; top and flat open |
+| clock arrival across levels, 30 ps from the top's mean at SS and FF | -11.5 to +28.8 ps over both corners | `check_targets.py` on flat timing | met |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.42% VDD, 0.38% VSS; top 0.93% VDD, 0.87% VSS; both levels at each landing point 1.22% at most | sign-off `ir`; `make landing-ir` | met |
+| signal slew 0.32 ns | bank 0.271 ns; top 0.347 ns at 6 pins at SS; flat 101 pins over at SS, worst 543.3 ps at an outer bank's input buffer | sign-off `electrical`; `make flat-timing` | bank met; top and flat open |
+| clock slew at TT, 60 ps at most | bank 24.4 ps; top 52.9 ps | sign-off `clocks` | met |
+| M6 over an inner bank, 75% | 74.4 to 75.8% at the worst cut, over at `u_bank2` and `u_bank4` | `5_1_m6_use` after global route | open |
+| bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | inputs up to 525.6 ps at SS | `make bank-budgets` | open |
 | partition utilization 54% | 54.9% placed, 59.6% routed (cells, taps and SRAMs over the core) | `check_targets.py` | met at placement |
 | bank cells about 24,000 | 23,180 synthesized, 27,865 placed (ENTRIES = 26) | sign-off `size` | met |
-| top's own cells (locked ceiling 94,000) | 46,539 logic cells (50,805 synthesized, 77,593 after the global route's repair, taps left out) | sign-off `size` | met |
-| SLVT at most 35% | bank 0.7%; top 12.3%; chip 3.7% | `check_targets.py` | met |
+| top's own cells (locked ceiling 94,000) | 46,539 logic cells (50,805 synthesized, 79,294 at the global route's last legalization) | sign-off `size` | met |
+| SLVT at most 35% | bank 0.7%; top 12.0%; chip 3.7% | `check_targets.py` | met |
 | channels at most 10 um | 9.952 um between columns, no cell in them | `check_targets.py` | met |
 | scan shift through every chain | bank 4 chains, top 17 chains | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
@@ -79,20 +80,22 @@ Closed on this build:
 - the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`;
 - the RTL of both levels, frozen at eb1ddab; the testbench with every run passing on RTL and on both levels' netlists;
 - the bank: SIGNOFF PASS, with its IR drop at 0.42%;
-- both levels routed to GDS with no routing or antenna violation, drc, lvs, `ir`, `clocks` and `levels` passing at the top;
+- both levels routed to GDS with no antenna violation; drc (on the merged GDS), lvs, `ir`, `clocks` and `levels` passing at the top;
 - the clock arrival of every bank within 30 ps of the top's mean at SS and FF on the flat run;
 - the IR drop of both levels, with the sum at every landing point under 2% in all eight placements;
 - scan shift through every chain, the netlist four-state runs, SLVT share, utilization and channels, and the hand-off views (`make views`, 33 views);
-- repeaters at the top region's edge on 1,148 long bank wires, and no M2 or M3 in the channels, which took the flat slew misses from 681 to 156 pins and the top's from 20 to 8.
+- repeaters at the top region's edge on 2,703 long bank wires, and no M2 or M3 in the channels for either router, which took the flat slew misses from 681 (fifth build) to 101 pins, flat setup from -41.2 to -5.8 ps, and met the top's setup (+7.1 ps).
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's setup, -5.6 ps at one endpoint into `u_bank6`, and hold, -1.3 ps at 6 register-to-register endpoints in `u_ingress`;
-- the top's signal slew, 0.360 ns at 8 pins, seven of them first loads of an outer bank's output 36 to 41 um from the pin's height, which the repeater rule left alone (review finding U1);
-- flat setup at SS (-41.2 ps at 32 endpoints), flat hold at FF (-1.3 ps) and flat slew (156 pins at SS), where the repeaters are chosen by the driver's distance and not by the edge (U1);
+- the top's routing: 11 router markers, M5 spacing to the south inner banks' obstruction at their north edge, new on the seventh build where the M2 and M3 blockage of the row channel begins (review finding U14); drc on the merged GDS passes;
+- the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path whose global-route repair already stopped short (U13);
+- the top's signal slew, 0.347 ns at 6 pins, each the only load of an outer bank output at the region's edge, driven by the bank's own output driver over 144 um of M4 (U15);
+- flat setup at SS (-5.8 ps at 4 endpoints into `u_bank6`'s register file), flat hold (-2.6 ps, the top's own) and flat slew (101 pins at SS, 81 at FF);
 - the bank's port budgets, which no placement holds at its inputs (T6 to T8);
-- the routed ECO (`make top-eco`), which is not part of `make top` and was not run on the sixth build; on the fifth its route stopped three times with DRT-1231 (`runs/top_eco.rst`);
-- the edge at the bank outputs (review finding T11) and the other findings of the sixth build's review (U2 to U11 in `doc/design_review.rst`);
+- M6 over the inner banks at 75.3% and 75.8% against the plan's 75% (U2);
+- the routed ECO (`make top-eco`), which is not part of `make top` and was not run on the sixth or seventh build; on the fifth its route stopped three times with DRT-1231 (`runs/top_eco.rst`);
+- the edge at the bank outputs (review finding T11) and the other open review findings (U1, U3, U4, U6 to U9, U11 in `doc/design_review.rst`);
 - release 1.0, which waits for these.
 
 ## Documents
