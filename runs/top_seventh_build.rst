@@ -221,5 +221,7 @@ Not run or not checked
 - The routed ECO (``make top-eco``) was not run, so the hold, slew and
   routing misses above stand as routed.
 - The 11 router markers were not traced to their shapes.
+- ``make bank-placements`` was started and not waited for, so
+  ``doc/bank_placements.rst`` still gives the sixth build's margins.
 - The bank was not rebuilt. Its sign-off (SIGNOFF PASS) is that of the
   fifth build.
