@@ -249,9 +249,9 @@ one core period (1.176 ns) from the port and has no hold check.
      - Makes the AXI4-Lite slave idle, clears ``IRQ_ENABLE`` and disarms
        error injection. The buffered writes, held streams, fault records
        and counters are kept.
-   * - both together
+   * - both low at the same time, for any overlap
      - The power-on reset. It also clears the epoch and its counts. Assert
-       it at power-up.
+       it at power-up. Outside power-up the two must never overlap.
 
 The logic behind a reset is in reset from the third rising edge of its
 clock after the pin falls, and leaves it at the fourth after the pin rises.

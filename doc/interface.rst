@@ -51,7 +51,8 @@ rising.
 While the core reset is in effect ``link_ready``, ``xlat_req_valid`` and
 ``axi_bready`` are low. While the register-domain reset is in effect
 ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
-``csr_rvalid`` are low. Both resets low together form the power-on reset.
+``csr_rvalid`` are low. Both resets low at the same time, for any overlap,
+form the power-on reset. Outside power-up the two must never overlap.
 
 Link ingress
 ------------
@@ -108,8 +109,10 @@ Translation
 -----------
 
 The block sends one translation request for every line, and one more for every
-replay after a release. Requests use a valid/ready handshake. Responses have
-no handshake and must be taken in the cycle they are valid. Each response
+replay after a release. Requests use a valid/ready handshake. Once
+``xlat_req_valid`` is high, it stays high with the same request until
+``xlat_req_ready`` is high, unless a core reset lowers it. Responses have no
+handshake and must be taken in the cycle they are valid. Each response
 carries the tag of its request and may return in any order.
 
 .. list-table::
@@ -282,7 +285,7 @@ The registers are an AXI4-Lite slave on ``clk_csr`` with 32-bit data and a
 interrupt ``csr_irq``. Address bits ``[1:0]`` are ignored. Byte strobes are
 ignored: every write updates the whole register. Every access gets an OKAY
 response. A read of an unmapped address returns 0, and a write to it or to a
-read-only register has no effect.
+read-only register has no effect. Bits that no field names read as 0.
 
 The slave takes one write at a time, with AW and W in either order or
 together, and one read at a time. A read and a write are independent. If a
@@ -320,18 +323,19 @@ returns the value from before the write.
      - ``[7:0]`` interrupt enable, one bit per bank.
    * - 0x010
      - ``COMMAND``
-     - WO
+     - WO, reads 0
      - 
      - ``[2:0]`` bank, ``[8]`` 0 to release, 1 to drop the stream of that
        bank's fault record. Ignored when the bank has no valid record.
    * - 0x014
      - ``INJECT``
-     - WO
+     - WO, reads 0
      - 
      - ``[2:0]`` bank, ``[5:4]`` mode, ``[8]`` word. Mode 1 flips data bit 0,
        mode 2 flips data bits 0 and 1, mode 3 flips data bits 0 and 2, of
-       the chosen 256-bit word of the next line written into that bank.
-       Mode 0 disarms.
+       the chosen 256-bit word of the first line whose data the bank writes
+       after the ``INJECT`` reaches it, which can be a line taken from the
+       link before the ``INJECT`` write. Mode 0 disarms.
    * - 0x020
      - ``LINES_IN``
      - RO
@@ -367,7 +371,9 @@ returns the value from before the write.
      - RO
      - 0
      - ``[7:0]`` stream, ``[12:8]`` entry, ``[23:16]`` fault code, ``[31]``
-       valid.
+       valid. While ``[31]`` is clear, the other fields here and in
+       ``FAULT_LINE_LO`` and ``FAULT_LINE_HI`` keep the last record, and a
+       core reset clears them.
    * - 0x044 + 0x10 *b*
      - ``FAULT_LINE_LO`` *b*
      - RO
@@ -380,8 +386,14 @@ returns the value from before the write.
      - ``[9:0]`` virtual line address ``[41:32]``.
 
 The counters are 32 bits wide, wrap, and are cleared by the core reset.
-``csr_irq`` is high while any bank has a valid fault record and its
-``IRQ_ENABLE`` bit set. It is driven from a ``clk_csr`` register.
+Writes from before a core reset that complete after it are counted in
+``LINES_OUT`` and ``B_ERRORS``. A counter or ``STATUS`` shows an event to a
+read whose address is accepted two ``clk_csr`` cycles or more after it.
+``ECC_CORRECTED`` and ``ECC_POISONED`` can count a word before its W beat is
+presented. ``csr_irq`` is high while any bank has a valid fault record and
+its ``IRQ_ENABLE`` bit set. It is driven from a ``clk_csr`` register and
+follows a change of a fault record or of ``IRQ_ENABLE`` within two
+``clk_csr`` cycles.
 
 The write response of a ``COMMAND`` or ``INJECT`` write is returned only after
 the command has reached the bank. A read that is accepted after that write
@@ -476,7 +488,8 @@ equal hashes and different addresses are ordered as if they were one line.
        command's stream if the stream is the same.
    * - a core reset and a presented AW or W
      - The AW and W already presented are completed. Lines not yet presented
-       are discarded.
+       are discarded. A line can still be presented up to the second rising
+       ``clk`` edge after ``rst_n`` falls, and none later.
    * - a register read and a command in flight
      - A read accepted after the command's write response sees its effect.
 
@@ -486,19 +499,26 @@ Faults
 A translation response with the fault bit set marks its write faulted. The
 write and every younger write of its stream in the block are held. Each bank
 keeps one fault record, for one faulted stream at a time: the oldest faulted
-write of that bank not yet reported. While the record is valid the bank's
-``STATUS`` bit is set and, if enabled, ``csr_irq`` is high. Software answers
-with a ``COMMAND`` write:
+write of that bank not yet reported. An empty record is loaded a few cycles
+after a fault, with the oldest faulted write of the bank at that moment, so a
+fault in those cycles can take it. It does not change while it is valid.
+While the record is valid the bank's ``STATUS`` bit is set and, if enabled,
+``csr_irq`` is high. Software answers with a ``COMMAND`` write:
 
 - release: every faulted write of the stream in that bank sends its
   translation request again, with the replay bit set, and the stream goes on
-  once those return without fault;
+  once those return without fault. A replay can be sent after the first
+  requests of lines allocated after the release.
 - drop: every faulted write of the stream in that bank, and every write of
   the stream that waits behind one, is discarded and counted in ``DROPPED``.
   A discarded write never reaches the fabric. A write of the stream that
-  arrives after the command is not affected.
+  arrives after the command is not affected. One that arrives between the
+  command's write handshake and its write response may be discarded or not.
 
-The record then moves to the next faulted stream of that bank, if any.
+The record then moves to the next faulted stream of that bank, if any. The
+command clears the record before it loads the next one. Between the
+command's write handshake and its write response, the bank's ``STATUS`` bit
+and ``csr_irq`` can therefore fall for a few cycles.
 
 .. _epoch:
 
@@ -510,7 +530,8 @@ armed error injection and the counters. The AW and W already presented on
 the AXI channels are completed. The epoch bit in the tags and AXI IDs flips,
 and ingress stays closed (``link_ready`` low, ``STATUS[8]`` clear) until
 every translation request and every write issued before the reset has been
-answered. While ingress is closed, every translation response and B response
+answered. It opens within three cycles of the last of those answers, or of
+the end of the core reset if that is later. While ingress is closed, every translation response and B response
 is counted and dropped. Later responses that carry the old epoch are dropped
 too. The register interface keeps working during and after a core reset.
 
@@ -526,6 +547,8 @@ A register-domain reset alone makes the AXI4-Lite slave idle, clears
 ``IRQ_ENABLE`` and disarms error injection. It leaves the buffered writes, the
 held streams, the fault records and the counters as they are. An access
 presented in the first cycle after the register-domain reset ends is accepted.
+A ``COMMAND`` write accepted before ``rst_csr_n`` falls takes effect, and one
+accepted after it may or may not.
 
 The power-on reset, both resets low together, also clears the epoch and its
 counts.

@@ -90,7 +90,8 @@ each codeword and three copies of the line's poison flag, voted two of three
 on read, because the flag is outside the code. On the commit read, a single
 error in a codeword is corrected. A double error in either codeword, or a line
 that arrived poisoned, sets the word's ``axi_wuser`` bit, and the data is sent
-as read.
+as read. A single error in a line that arrived poisoned is still corrected and
+counted in ``ECC_CORRECTED``.
 
 Bank partition
 --------------
