@@ -25,14 +25,24 @@ $(BUILD)/sim/Vtapir_rob_tb: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES)
 	  --top-module tapir_rob_tb -Mdir $(BUILD)/sim -o Vtapir_rob_tb \
 	  $(MODEL_FILES) $(RTL_FILES) $(TB_FILES)
 
+# A run passes when it exits 0 and its last line is BENCH PASS. The
+# simulator's own closing lines start with "- " and are skipped.
 sim: $(BUILD)/sim/Vtapir_rob_tb
-	$(BUILD)/sim/Vtapir_rob_tb +test=$(TEST) +period_ns=1.176
+	set -o pipefail; $(BUILD)/sim/Vtapir_rob_tb +test=$(TEST) +period_ns=1.176 | tee $(BUILD)/sim/$(TEST).log
+	@verdict=$$(grep -v '^- ' $(BUILD)/sim/$(TEST).log | tail -1); \
+	if [ "$$verdict" != "BENCH PASS" ]; then echo "sim: $(TEST) failed"; exit 1; fi
 
 sim-all: $(BUILD)/sim/Vtapir_rob_tb
+	@failed=""; \
 	for run in $(RUNS); do \
-	  echo "== $$run"; \
-	  $(BUILD)/sim/Vtapir_rob_tb +test=$$run +period_ns=1.176 | tail -3 || exit 1; \
-	done
+	  log=$(BUILD)/sim/$$run.log; \
+	  $(BUILD)/sim/Vtapir_rob_tb +test=$$run +period_ns=1.176 > $$log; \
+	  status=$$?; \
+	  verdict=$$(grep -v '^- ' $$log | tail -1); \
+	  echo "$$run: $$verdict"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-all: failed:$$failed"; exit 1; fi
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module tapir_rob $(MODEL_FILES) $(RTL_FILES)
