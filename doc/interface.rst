@@ -511,9 +511,11 @@ While the record is valid the bank's ``STATUS`` bit is set and, if enabled,
   requests of lines allocated after the release.
 - drop: every faulted write of the stream in that bank, and every write of
   the stream that waits behind one, is discarded and counted in ``DROPPED``.
-  A discarded write never reaches the fabric. A write of the stream that
-  arrives after the command is not affected. One that arrives between the
-  command's write handshake and its write response may be discarded or not.
+  This includes the writes of the stream that wait at ingress for a free
+  entry. A discarded write never reaches the fabric. A write of the stream
+  that arrives after the command is not affected. One that arrives between
+  the command's write handshake and its write response may be discarded or
+  not.
 
 The record then moves to the next faulted stream of that bank, if any. The
 command clears the record before it loads the next one. Between the

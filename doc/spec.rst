@@ -76,9 +76,19 @@ but they stay in the hash chain until they complete. A faulted response to a
 dropped line does not set the fault record. After a command the record moves
 to the oldest faulted line of the bank that is not dropped. An
 entry is never freed while its translation request is outstanding, so a late
-response never lands on a reused entry. A line of the stream that is allocated
-in the cycle of a drop command is not dropped, and it waits until the dropped
-lines have been freed.
+response never lands on a reused entry.
+
+A drop also discards the lines of the stream that were taken from the link
+before it and still wait at ingress for a free entry. The top hears of a
+drop two cycles before the bank does. It marks the waiting lines of the
+stream in that cycle and never allocates a marked line, and a line that it
+allocates in that cycle reaches the bank before the drop. A line of the
+stream taken from the link after the marks is allocated as usual. If it is
+allocated in the cycle of the drop, it waits until the dropped lines have
+been freed. The bank counts the lines that the drop marks in the cycle
+after the command and reports the count a cycle later, and the top counts
+each line that it discards, so ``DROPPED`` holds every discarded line before
+the command's write response.
 
 ECC and poison
 ~~~~~~~~~~~~~~
@@ -202,7 +212,8 @@ bits wide. Pulses last one cycle.
    * - ``bdone_valid``, ``bdone_entry``
      - Pulse: the B response for the entry, current epoch only.
    * - ``cmd_valid``, ``cmd_drop``
-     - Pulse: release (0) or drop (1) the stream of the fault record.
+     - Pulse: release (0) or drop (1) the stream of the fault record, two
+       cycles after the top marks the waiting lines of a dropped stream.
    * - ``inject_valid``, ``inject_mode[1:0]``, ``inject_word``
      - Pulse: arm or disarm error injection for the next line written.
 
@@ -222,10 +233,11 @@ bits wide. Pulses last one cycle.
        masked. The top takes ``free0`` if it is valid and not masked,
        otherwise ``free1``, and if both are masked or invalid it allocates
        nothing in this bank from that cycle's offers. ``alloc_valid`` is
-       high in at most two consecutive cycles. The bank withholds both
-       offers while an allocation's address waits in its write queue for
-       the register file, so at most two allocations meet a busy queue. A
-       freed entry is offered from the second cycle after its B response.
+       high in at most two consecutive cycles. An allocation's address
+       waits in a four-row write queue while a good translation response
+       takes the register file's write port. The bank withholds both offers
+       while three rows wait, so the queue never overflows. A freed entry
+       is offered from the second cycle after its B response.
    * - ``wbuf_credit``
      - Pulse: one line has left the input buffer. The top starts with two
        credits for each bank.
@@ -236,8 +248,9 @@ bits wide. Pulses last one cycle.
      - Pulse, two cycles after the B response or the dropped line's
        completion: a completed line releases this successor. At most one a cycle:
        a dropped line completes only in a cycle without ``bdone_valid``.
-   * - ``drop_done``
-     - Pulse: a dropped line has been freed. Counted in ``DROPPED``.
+   * - ``drop_count[4:0]``
+     - For one cycle, two cycles after ``cmd_valid``: the number of lines
+       that the drop marked. Zero otherwise. Added to ``DROPPED``.
    * - ``xreq_valid``, ``xreq_entry``, ``xreq_stream[7:0]``,
        ``xreq_line[41:0]``, ``xreq_replay``
      - Pulse: a translation request, sent only with a credit. The bank

@@ -64,7 +64,7 @@ module tapir_bank (
   output logic [2:0]   chain_release_bank,
   output logic [4:0]   chain_release_entry,
 
-  output logic         drop_done,
+  output logic [4:0]   drop_count,
 
   output logic         xreq_valid,
   output logic [4:0]   xreq_entry,
@@ -194,7 +194,7 @@ module tapir_bank (
     .chain_release_valid (chain_release_valid),
     .chain_release_bank  (chain_release_bank),
     .chain_release_entry (chain_release_entry),
-    .drop_done           (drop_done)
+    .drop_count          (drop_count)
   );
 
   tapir_bank_age #(

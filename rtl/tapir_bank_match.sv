@@ -58,7 +58,7 @@ module tapir_bank_match #(
   output logic                                   chain_release_valid,
   output logic [tapir_pkg::BANK_BITS-1:0]         chain_release_bank,
   output logic [tapir_pkg::ENTRY_BITS-1:0]        chain_release_entry,
-  output logic                                   drop_done
+  output logic [tapir_pkg::DROP_COUNT_BITS-1:0]        drop_count
 );
 
   localparam int ENTRY_BITS = tapir_pkg::ENTRY_BITS;
@@ -113,6 +113,20 @@ module tapir_bank_match #(
     for (int i = 1; i < ENTRIES; i++) begin
       rank[i] = count[i-1];
     end
+  endfunction
+
+  // add the set bits in a balanced tree
+  function automatic logic [tapir_pkg::DROP_COUNT_BITS-1:0] count_ones(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0][tapir_pkg::DROP_COUNT_BITS-1:0] sum;
+    for (int i = 0; i < ENTRIES; i++) begin
+      sum[i] = tapir_pkg::DROP_COUNT_BITS'(vector[i]);
+    end
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      for (int i = 0; i + span < ENTRIES; i = i + 2 * span) begin
+        sum[i] = sum[i] + sum[i+span];
+      end
+    end
+    count_ones = sum[0];
   endfunction
 
   function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] onehot);
@@ -212,6 +226,21 @@ module tapir_bank_match #(
       record_match[i] = valid_q[i] && (stream[i] == record_stream);
       blocked[i] = |(dependency_q[i] & faulted_now);
       dropping[i] = drop_command && record_match[i] && (faulted_now[i] || blocked[i]);
+    end
+  end
+
+  // Count the lines that a drop adds, a cycle after the command. An entry
+  // dropped before, and blocked again by a later fault of its stream, is
+  // counted only once.
+  logic [ENTRIES-1:0] newly_dropped_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newly_dropped_q <= '0;
+      drop_count <= '0;
+    end else begin
+      newly_dropped_q <= dropping & ~dropped_q;
+      drop_count <= count_ones(newly_dropped_q);
     end
   end
 
@@ -419,10 +448,8 @@ module tapir_bank_match #(
       chain_release_valid <= 1'b0;
       chain_release_bank <= '0;
       chain_release_entry <= '0;
-      drop_done <= 1'b0;
     end else begin
       chain_hit <= |chain_match;
-      drop_done <= |drop_complete;
       chain_release_valid <= complete_valid_q && successor_valid_q[complete_entry_q];
       if (complete_valid_q && successor_valid_q[complete_entry_q]) begin
         {chain_release_bank, chain_release_entry} <= successor_q[complete_entry_q];

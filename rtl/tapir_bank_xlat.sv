@@ -170,76 +170,95 @@ module tapir_bank_xlat #(
     end
   end
 
-  // Allocation writes wait in a two-row queue when a good response takes the
-  // register file write port. The queue stays empty in normal operation.
-  logic                        queue_valid_q [2];
-  logic [ENTRY_BITS-1:0]       queue_entry_q [2];
-  logic [VLINE_BITS-1:0]       queue_line_q [2];
-  logic                        keep_first;
-  logic                        keep_second;
-  logic                        head_valid;
-  logic [ENTRY_BITS-1:0]       head_entry;
-  logic [VLINE_BITS-1:0]       head_line;
-  logic                        second_valid;
-  logic                        queue_pop;
-  logic                        queue_push;
-  logic                        remain_valid;
-  logic [ENTRY_BITS-1:0]       remain_entry;
-  logic [VLINE_BITS-1:0]       remain_line;
-  logic                        remain_second;
-  logic                        queue_valid_next [2];
-  logic [ENTRY_BITS-1:0]       queue_entry_next [2];
-  logic [VLINE_BITS-1:0]       queue_line_next [2];
+  // Allocation writes wait in a queue when a good response takes the
+  // register file write port. The queue is empty in most cycles.
+  localparam int ROWS = 4;
+
+  logic [ROWS-1:0]                  queue_valid_q;
+  logic [ROWS-1:0][ENTRY_BITS-1:0]  queue_entry_q;
+  logic [ROWS-1:0][VLINE_BITS-1:0]  queue_line_q;
+  logic [ROWS-1:0]                  queue_keep;
+  logic [ROWS-1:0]                  queue_valid_next;
+  logic [ROWS-1:0][ENTRY_BITS-1:0]  queue_entry_next;
+  logic [ROWS-1:0][VLINE_BITS-1:0]  queue_line_next;
+  logic                             head_valid;
+  logic [ENTRY_BITS-1:0]            head_entry;
+  logic [VLINE_BITS-1:0]            head_line;
+  logic                             queue_push;
+  logic                             queue_full;
 
   // Cancel a queued row that a good response or a new allocation replaces,
   // so that a stale line address never lands after the new row.
-  assign keep_first = queue_valid_q[0] && !(good_response && (queue_entry_q[0] == xrsp_entry)) && !(alloc_valid && (queue_entry_q[0] == alloc_entry));
-  assign keep_second = queue_valid_q[1] && !(good_response && (queue_entry_q[1] == xrsp_entry)) && !(alloc_valid && (queue_entry_q[1] == alloc_entry));
+  always_comb begin
+    for (int k = 0; k < ROWS; k++) begin
+      queue_keep[k] = queue_valid_q[k] && !(good_response && (queue_entry_q[k] == xrsp_entry)) && !(alloc_valid && (queue_entry_q[k] == alloc_entry));
+    end
+  end
 
-  // compact the queue
-  assign head_valid = keep_first || keep_second;
-  assign head_entry = keep_first ? queue_entry_q[0] : queue_entry_q[1];
-  assign head_line = keep_first ? queue_line_q[0] : queue_line_q[1];
-  assign second_valid = keep_first && keep_second;
-
-  assign queue_pop = head_valid && !good_response;
-  assign queue_push = alloc_valid && (good_response || head_valid);
-
-  // pop and push
-  assign remain_valid = queue_pop ? second_valid : head_valid;
-  assign remain_entry = queue_pop ? queue_entry_q[1] : head_entry;
-  assign remain_line = queue_pop ? queue_line_q[1] : head_line;
-  assign remain_second = !queue_pop && second_valid;
-
-  assign queue_valid_next[0] = remain_valid || queue_push;
-  assign queue_entry_next[0] = remain_valid ? remain_entry : alloc_entry;
-  assign queue_line_next[0] = remain_valid ? remain_line : alloc_line;
-  assign queue_valid_next[1] = remain_second || (queue_push && remain_valid);
-  assign queue_entry_next[1] = remain_second ? queue_entry_q[1] : alloc_entry;
-  assign queue_line_next[1] = remain_second ? queue_line_q[1] : alloc_line;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (!rst_n) begin
-        queue_valid_q[k] <= 1'b0;
-      end else begin
-        queue_valid_q[k] <= queue_valid_next[k];
+  // write the oldest kept row when no good response takes the port
+  always_comb begin
+    head_valid = 1'b0;
+    head_entry = '0;
+    head_line = '0;
+    for (int k = ROWS - 1; k >= 0; k--) begin
+      if (queue_keep[k]) begin
+        head_valid = 1'b1;
+        head_entry = queue_entry_q[k];
+        head_line = queue_line_q[k];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      queue_entry_q[k] <= queue_entry_next[k];
-      queue_line_q[k] <= queue_line_next[k];
+  assign queue_push = alloc_valid && (good_response || head_valid);
+
+  // compact the rows that stay and append the allocation
+  always_comb begin
+    logic skip;
+    int   slot;
+    skip = !good_response;
+    slot = 0;
+    queue_valid_next = '0;
+    queue_entry_next = queue_entry_q;
+    queue_line_next = queue_line_q;
+    for (int k = 0; k < ROWS; k++) begin
+      if (queue_keep[k]) begin
+        if (skip) begin
+          skip = 1'b0;
+        end else begin
+          queue_valid_next[slot] = 1'b1;
+          queue_entry_next[slot] = queue_entry_q[k];
+          queue_line_next[slot] = queue_line_q[k];
+          slot = slot + 1;
+        end
+      end
+    end
+    queue_full = queue_push && (slot == ROWS);
+    if (queue_push && (slot < ROWS)) begin
+      queue_valid_next[slot] = 1'b1;
+      queue_entry_next[slot] = alloc_entry;
+      queue_line_next[slot] = alloc_line;
     end
   end
 
-  // Offer free entries only while the queue is empty. The top registers an
-  // offer and allocates from it a cycle later, and it allocates to one bank
-  // in at most two consecutive cycles, so at most two allocations meet a
-  // busy queue.
-  assign alloc_allowed = !queue_valid_next[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid_q <= '0;
+    end else begin
+      queue_valid_q <= queue_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_entry_q <= queue_entry_next;
+    queue_line_q <= queue_line_next;
+  end
+
+  // Withhold the free-entry offers only while three rows wait, because a
+  // bank that withholds them at one row misses lines at full link rate.
+  // An allocation arrives three cycles after the offer that allowed it,
+  // and the top never allocates to one bank in three consecutive cycles,
+  // so the queue holds at most four rows.
+  assign alloc_allowed = !queue_valid_next[2];
 
   // arbitrate the write port
   always_comb begin
@@ -291,7 +310,7 @@ module tapir_bank_xlat #(
 
   assign credit_ok = credits_q != 2'd0;
   assign read_slot_free = !read_valid_q || rf_read_grant;
-  assign rows_current = !queue_valid_q[0] && !queue_valid_q[1];
+  assign rows_current = !(|queue_valid_q);
   assign fifo_empty = fifo_head_q == fifo_tail_q;
 
   // Pick the next replay and the oldest faulted entry a cycle ahead. A
@@ -458,7 +477,7 @@ module tapir_bank_xlat #(
   always @(posedge clk) begin
     if (checks_armed && rst_n) begin
       assert (!xrsp_valid || outstanding[xrsp_entry]) else $error("translation response for entry %0d without a request", xrsp_entry);
-      assert (!(queue_push && remain_second)) else $error("allocation write queue overflow");
+      assert (!queue_full) else $error("allocation write queue overflow");
       assert (!(credits_q == 2'd2 && xreq_credit && consume == 2'd0)) else $error("more than two translation credits");
       assert (consume <= credits_q) else $error("translation request without a credit");
       assert (!(fifo_push && fifo_head_q == {!fifo_tail_q[ENTRY_BITS], fifo_tail_q[ENTRY_BITS-1:0]})) else $error("request queue overflow");

@@ -34,7 +34,8 @@ module tapir_csr
   input  logic [1:0] words_corrected,
   input  logic [1:0] words_poisoned,
   input  logic b_error,
-  input  logic [BANKS-1:0] drop_done,
+  input  logic line_discarded,
+  input  logic [BANKS-1:0][DROP_COUNT_BITS-1:0] drop_count,
 
   // bank state
   input  logic ingress_open,
@@ -48,6 +49,8 @@ module tapir_csr
   // commands to the banks, one copy per bank
   output logic [BANKS-1:0] cmd_valid,
   output logic [BANKS-1:0] cmd_drop,
+  output logic drop_notice,
+  output logic [STREAM_BITS-1:0] drop_stream,
   output logic [BANKS-1:0] inject_valid,
   output logic [BANKS-1:0][1:0] inject_mode,
   output logic [BANKS-1:0] inject_word
@@ -70,8 +73,9 @@ module tapir_csr
   localparam logic [9:0] ADDRESS_DROPPED = 10'h00D;
 
   // Clock cycles of clk_csr from a COMMAND or INJECT write to its response,
-  // so that the bank shows the command's effect before the response.
-  localparam logic [2:0] COMMAND_DELAY = 3'd4;
+  // so that the bank shows the command's effect, and DROPPED its count,
+  // before the response.
+  localparam logic [2:0] COMMAND_DELAY = 3'd6;
 
   // counters on clk
   logic [31:0] lines_in_q;
@@ -80,19 +84,22 @@ module tapir_csr
   logic [31:0] ecc_poisoned_q;
   logic [31:0] b_errors_q;
   logic [31:0] dropped_q;
-  logic [BANKS-1:0] drop_done_q;
-  logic [3:0] drop_count;
+  logic [BANKS-1:0][DROP_COUNT_BITS-1:0] drop_count_q;
+  logic discarded_q;
+  logic [31:0] drop_total;
 
+  // add the lines that the banks and the ingress discard
   always_comb begin
-    drop_count = '0;
+    drop_total = {31'b0, discarded_q};
     for (int bank = 0; bank < BANKS; bank++) begin
-      drop_count = drop_count + {3'b0, drop_done_q[bank]};
+      drop_total = drop_total + 32'(drop_count_q[bank]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      drop_done_q <= '0;
+      drop_count_q <= '0;
+      discarded_q <= 1'b0;
       lines_in_q <= '0;
       lines_out_q <= '0;
       ecc_corrected_q <= '0;
@@ -100,13 +107,14 @@ module tapir_csr
       b_errors_q <= '0;
       dropped_q <= '0;
     end else begin
-      drop_done_q <= drop_done;
+      drop_count_q <= drop_count;
+      discarded_q <= line_discarded;
       lines_in_q <= lines_in_q + {31'b0, line_accepted};
       lines_out_q <= lines_out_q + {31'b0, line_sent};
       ecc_corrected_q <= ecc_corrected_q + {30'b0, words_corrected};
       ecc_poisoned_q <= ecc_poisoned_q + {30'b0, words_poisoned};
       b_errors_q <= b_errors_q + {31'b0, b_error};
-      dropped_q <= dropped_q + {28'b0, drop_count};
+      dropped_q <= dropped_q + drop_total;
     end
   end
 
@@ -269,11 +277,29 @@ module tapir_csr
     end
   end
 
+  // Send the command to the bank two cycles after the ingress hears of a
+  // drop, so that the ingress can mark the lines of the stream that wait for
+  // an entry, and the bank sees every line allocated before the marks.
+  logic [BANKS-1:0] command_notice_q;
+  logic [BANKS-1:0] command_next_q;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      command_notice_q <= '0;
+      command_next_q <= '0;
       cmd_valid <= '0;
+      drop_notice <= 1'b0;
     end else begin
-      cmd_valid <= command_load;
+      command_notice_q <= command_load;
+      command_next_q <= command_notice_q;
+      cmd_valid <= command_next_q;
+      drop_notice <= (|command_load) && command_drop_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_edge) begin
+      drop_stream <= fault_stream[command_bank_q];
     end
   end
 

@@ -8,6 +8,10 @@ module tapir_ingress
   input  logic scan_en,
   input  logic ingress_open,
 
+  // drop of a stream, two cycles before its bank acts on it
+  input  logic drop_notice,
+  input  logic [STREAM_BITS-1:0] drop_stream,
+
   // link
   input  logic link_valid,
   output logic link_ready,
@@ -42,7 +46,8 @@ module tapir_ingress
   output logic [BANKS-1:0] wdata_word,
   output logic [BANKS-1:0][WORD_BITS-1:0] wdata,
 
-  output logic line_accepted
+  output logic line_accepted,
+  output logic line_discarded
 );
 
   localparam int HEADER_BITS = HDR_POISON + 1;
@@ -61,6 +66,8 @@ module tapir_ingress
   // input skid pair
   logic head_valid_q;
   logic skid_valid_q;
+  logic head_discard_q;
+  logic skid_discard_q;
   logic [LINE_BITS-1:0] head_data_q;
   logic [HEADER_BITS-1:0] head_header_q;
   logic [BANK_BITS-1:0] head_bank_q;
@@ -95,6 +102,10 @@ module tapir_ingress
   logic slot_available;
   logic allocate;
   logic [BANKS-1:0] alloc_load;
+  logic head_drop;
+  logic head_pop;
+  logic head_mark;
+  logic skid_mark;
   logic head_take;
   logic head_load;
   logic skid_load;
@@ -150,9 +161,10 @@ module tapir_ingress
 
     // hold back a bank allocated in each of the last two cycles
     // The bank withholds its offers while allocations wait for its register
-    // file, but the top acts on an offer two cycles after it is made, so
-    // this keeps the allocations that meet a busy queue to two. The flag
-    // shares its D input with the bank-facing alloc_valid, so it is kept.
+    // file, but an offer reaches the bank as an allocation three cycles
+    // after it is made, and the bank's write queue has room for two more
+    // allocations only if no three come in a row. The flag shares its D
+    // input with the bank-facing alloc_valid, so it is kept.
     (* keep *) always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         allocated_q <= 1'b0;
@@ -198,14 +210,17 @@ module tapir_ingress
 
   assign slot_available = |slot_free;
 
-  // allocate the head line
-  assign allocate = head_valid_q && ingress_open && slot_available && (|(head_onehot_q & offer_ready));
+  // allocate the head line, or discard it for a drop
+  assign allocate = head_valid_q && !head_discard_q && ingress_open && slot_available && (|(head_onehot_q & offer_ready));
   assign alloc_load = allocate ? head_onehot_q : '0;
+  assign head_drop = head_valid_q && head_discard_q;
+  assign head_pop = allocate || head_drop;
+  assign line_discarded = head_drop;
 
   // skid pair control
-  assign head_take = !head_valid_q || allocate;
+  assign head_take = !head_valid_q || head_pop;
   assign head_load = head_take && (skid_valid_q || accept);
-  assign skid_load = accept && head_valid_q && !allocate;
+  assign skid_load = accept && head_valid_q && !head_pop;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -216,12 +231,32 @@ module tapir_ingress
       if (head_take) begin
         head_valid_q <= skid_valid_q || accept;
       end
-      if (skid_valid_q && allocate) begin
+      if (skid_valid_q && head_pop) begin
         skid_valid_q <= 1'b0;
       end else if (skid_load) begin
         skid_valid_q <= 1'b1;
       end
       line_accepted <= accept;
+    end
+  end
+
+  // Mark the waiting lines of a stream that is being dropped. A line that
+  // the head allocates in the notice cycle reaches the bank before the
+  // drop does, so the bank drops it, and a marked line is never allocated.
+  assign head_mark = head_discard_q || (drop_notice && head_valid_q && (head_stream == drop_stream));
+  assign skid_mark = skid_discard_q || (drop_notice && skid_valid_q && (skid_header_q[HDR_STREAM_LSB +: STREAM_BITS] == drop_stream));
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      head_discard_q <= 1'b0;
+      skid_discard_q <= 1'b0;
+    end else begin
+      if (head_take) begin
+        head_discard_q <= skid_valid_q && skid_mark;
+      end else begin
+        head_discard_q <= head_mark;
+      end
+      skid_discard_q <= skid_valid_q && !head_pop && skid_mark;
     end
   end
 

@@ -6,6 +6,7 @@ package tapir_pkg;
   parameter int ENTRIES = 26;
   parameter int BANKS = 8;
   parameter int ENTRY_BITS = 5;
+  parameter int DROP_COUNT_BITS = $clog2(ENTRIES + 1);
   parameter int BANK_BITS = 3;
 
   // line and field widths

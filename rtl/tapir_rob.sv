@@ -149,6 +149,8 @@ module tapir_rob
   logic [BANKS-1:0][ENTRY_BITS-1:0] bdone_entry;
   logic [BANKS-1:0] cmd_valid;
   logic [BANKS-1:0] cmd_drop;
+  logic drop_notice;
+  logic [STREAM_BITS-1:0] drop_stream;
   logic [BANKS-1:0] inject_valid;
   logic [BANKS-1:0][1:0] inject_mode;
   logic [BANKS-1:0] inject_word;
@@ -168,7 +170,7 @@ module tapir_rob
   logic [BANKS-1:0] chain_release_valid;
   logic [BANKS-1:0][BANK_BITS-1:0] chain_release_bank;
   logic [BANKS-1:0][ENTRY_BITS-1:0] chain_release_entry;
-  logic [BANKS-1:0] drop_done;
+  logic [BANKS-1:0][DROP_COUNT_BITS-1:0] drop_count;
   logic [BANKS-1:0] xreq_valid;
   logic [BANKS-1:0][ENTRY_BITS-1:0] xreq_entry;
   logic [BANKS-1:0][STREAM_BITS-1:0] xreq_stream;
@@ -193,6 +195,7 @@ module tapir_rob
 
   // counter events
   logic line_accepted;
+  logic line_discarded;
   logic line_sent;
   logic [1:0] words_corrected;
   logic [1:0] words_poisoned;
@@ -204,6 +207,8 @@ module tapir_rob
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .ingress_open    (ingress_open),
+    .drop_notice     (drop_notice),
+    .drop_stream     (drop_stream),
     .link_valid      (link_valid),
     .link_ready      (link_ready),
     .link_data       (link_data),
@@ -228,7 +233,8 @@ module tapir_rob
     .wdata_entry     (wdata_entry),
     .wdata_word      (wdata_word),
     .wdata           (wdata),
-    .line_accepted   (line_accepted)
+    .line_accepted   (line_accepted),
+    .line_discarded  (line_discarded)
   );
 
   // translation arbiter and response router
@@ -354,11 +360,12 @@ module tapir_rob
     .csr_rresp       (csr_rresp),
     .csr_irq         (csr_irq),
     .line_accepted   (line_accepted),
+    .line_discarded  (line_discarded),
     .line_sent       (line_sent),
     .words_corrected (words_corrected),
     .words_poisoned  (words_poisoned),
     .b_error         (b_error),
-    .drop_done       (drop_done),
+    .drop_count      (drop_count),
     .ingress_open    (ingress_open),
     .fault_valid     (fault_valid),
     .fault_stream    (fault_stream),
@@ -368,6 +375,8 @@ module tapir_rob
     .inject_armed    (inject_armed),
     .cmd_valid       (cmd_valid),
     .cmd_drop        (cmd_drop),
+    .drop_notice     (drop_notice),
+    .drop_stream     (drop_stream),
     .inject_valid    (inject_valid),
     .inject_mode     (inject_mode),
     .inject_word     (inject_word)
@@ -422,7 +431,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[0]),
     .chain_release_bank  (chain_release_bank[0]),
     .chain_release_entry (chain_release_entry[0]),
-    .drop_done           (drop_done[0]),
+    .drop_count          (drop_count[0]),
     .xreq_valid          (xreq_valid[0]),
     .xreq_entry          (xreq_entry[0]),
     .xreq_stream         (xreq_stream[0]),
@@ -494,7 +503,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[1]),
     .chain_release_bank  (chain_release_bank[1]),
     .chain_release_entry (chain_release_entry[1]),
-    .drop_done           (drop_done[1]),
+    .drop_count          (drop_count[1]),
     .xreq_valid          (xreq_valid[1]),
     .xreq_entry          (xreq_entry[1]),
     .xreq_stream         (xreq_stream[1]),
@@ -566,7 +575,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[2]),
     .chain_release_bank  (chain_release_bank[2]),
     .chain_release_entry (chain_release_entry[2]),
-    .drop_done           (drop_done[2]),
+    .drop_count          (drop_count[2]),
     .xreq_valid          (xreq_valid[2]),
     .xreq_entry          (xreq_entry[2]),
     .xreq_stream         (xreq_stream[2]),
@@ -638,7 +647,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[3]),
     .chain_release_bank  (chain_release_bank[3]),
     .chain_release_entry (chain_release_entry[3]),
-    .drop_done           (drop_done[3]),
+    .drop_count          (drop_count[3]),
     .xreq_valid          (xreq_valid[3]),
     .xreq_entry          (xreq_entry[3]),
     .xreq_stream         (xreq_stream[3]),
@@ -710,7 +719,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[4]),
     .chain_release_bank  (chain_release_bank[4]),
     .chain_release_entry (chain_release_entry[4]),
-    .drop_done           (drop_done[4]),
+    .drop_count          (drop_count[4]),
     .xreq_valid          (xreq_valid[4]),
     .xreq_entry          (xreq_entry[4]),
     .xreq_stream         (xreq_stream[4]),
@@ -782,7 +791,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[5]),
     .chain_release_bank  (chain_release_bank[5]),
     .chain_release_entry (chain_release_entry[5]),
-    .drop_done           (drop_done[5]),
+    .drop_count          (drop_count[5]),
     .xreq_valid          (xreq_valid[5]),
     .xreq_entry          (xreq_entry[5]),
     .xreq_stream         (xreq_stream[5]),
@@ -854,7 +863,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[6]),
     .chain_release_bank  (chain_release_bank[6]),
     .chain_release_entry (chain_release_entry[6]),
-    .drop_done           (drop_done[6]),
+    .drop_count          (drop_count[6]),
     .xreq_valid          (xreq_valid[6]),
     .xreq_entry          (xreq_entry[6]),
     .xreq_stream         (xreq_stream[6]),
@@ -926,7 +935,7 @@ module tapir_rob
     .chain_release_valid (chain_release_valid[7]),
     .chain_release_bank  (chain_release_bank[7]),
     .chain_release_entry (chain_release_entry[7]),
-    .drop_done           (drop_done[7]),
+    .drop_count          (drop_count[7]),
     .xreq_valid          (xreq_valid[7]),
     .xreq_entry          (xreq_entry[7]),
     .xreq_stream         (xreq_stream[7]),

@@ -177,6 +177,7 @@ package tapir_ref_pkg;
     bit replay_due;
     bit replay_may;
     bit drop_may;
+    bit drop_read;
     bit counter_ambiguous;
     bit presented;
     longint present_cycle;
@@ -214,6 +215,7 @@ package tapir_ref_pkg;
       this.replay_due = 0;
       this.replay_may = 0;
       this.drop_may = 0;
+      this.drop_read = 0;
       this.counter_ambiguous = 0;
       this.presented = 0;
       this.present_cycle = 0;
@@ -300,6 +302,10 @@ package tapir_ref_pkg;
     bit command_open[BANKS];
     bit command_drop[BANKS];
     logic [7:0] command_stream[BANKS];
+    int unsigned command_arrivals[BANKS][$];
+    int unsigned unrequested_drops[$];
+    int unsigned dropped_ahead;
+    bit ahead_known;
     int inject_mode[BANKS];
     int inject_word[BANKS];
     logic [511:0] upsets[int unsigned];
@@ -332,6 +338,8 @@ package tapir_ref_pkg;
       scope = "";
       now = 0;
       discarded = 0;
+      dropped_ahead = 0;
+      ahead_known = 0;
       entries = 32;
       clear_counters();
       slack = expected;
@@ -368,6 +376,44 @@ package tapir_ref_pkg;
       end
     endfunction
 
+    // Take a line as dropped. A line that a command left undecided and whose
+    // DROPPED read followed must already be in that read's count.
+    function void mark_dropped(tapir_line line);
+      if (line.drop_may && line.drop_read && ahead_known) begin
+        if (dropped_ahead == 0) begin
+          error($sformatf("%s was dropped but not counted in DROPPED by its command's write response", line.name()));
+        end else begin
+          dropped_ahead--;
+        end
+      end
+      line.state = LINE_DROPPED;
+      line.drop_may = 0;
+      remove_live(line);
+      expected.dropped++;
+      if (!line.requested) begin
+        unrequested_drops.push_back(line.seq);
+      end
+    endfunction
+
+    // Once an undecided line is presented, DROPPED must not count more
+    // undecided lines than are left.
+    function void check_ahead(tapir_line line);
+      int open;
+      if (!line.drop_read || !ahead_known) begin
+        return;
+      end
+      open = 0;
+      foreach (live[i]) begin
+        if (live[i].drop_may && live[i].drop_read) begin
+          open++;
+        end
+      end
+      if (dropped_ahead > open) begin
+        error($sformatf("%s is presented, but DROPPED counted %0d undecided lines of a drop and only %0d are left",
+                        line.name(), dropped_ahead, open));
+      end
+    endfunction
+
     // link handshake
     function void accept(int unsigned seq, logic [7:0] stream, logic [41:0] vline, bit poison, longint cycle);
       tapir_line line;
@@ -386,6 +432,7 @@ package tapir_ref_pkg;
       end
       if (command_open[line.bank] && command_drop[line.bank] && command_stream[line.bank] == stream) begin
         line.drop_may = 1;
+        command_arrivals[line.bank].push_back(line.seq);
       end
       if (stream_last.exists(int'(stream))) begin
         line.stream_previous = stream_last[int'(stream)];
@@ -456,7 +503,9 @@ package tapir_ref_pkg;
       logic [8:0] tag;
       bit replay;
       int bank;
+      int dropped_index;
       tapir_line line;
+      tapir_line waiting;
       vline = req[41:0];
       stream = req[49:42];
       tag = req[58:50];
@@ -480,9 +529,7 @@ package tapir_ref_pkg;
           if (previous.state == LINE_LIVE && previous.drop_may && !previous.presented &&
               !previous.xlat_outstanding) begin
             // the entry is free again, so the drop took this line
-            previous.state = LINE_DROPPED;
-            remove_live(previous);
-            expected.dropped++;
+            mark_dropped(previous);
           end
           if (previous.state == LINE_LIVE) begin
             error($sformatf("tag %03h reused while %s still holds the entry", tag, previous.status()));
@@ -504,8 +551,29 @@ package tapir_ref_pkg;
         if (int'(tag[4:0]) >= entries) begin
           error($sformatf("translation request tag %03h names an entry beyond the %0d of a bank", tag, entries));
         end
-        if (line != null) begin
+
+        // A line dropped while it waited at ingress can still be allocated
+        // and send its request, so an older one of those goes first.
+        dropped_index = -1;
+        foreach (unrequested_drops[i]) begin
+          waiting = lines[unrequested_drops[i]];
+          if (dropped_index < 0 && waiting.bank == bank && waiting.stream == stream && waiting.vline == vline &&
+              waiting.epoch == tag[8] && (line == null || waiting.seq < line.seq)) begin
+            dropped_index = i;
+          end
+        end
+        if (dropped_index >= 0) begin
+          line = lines[unrequested_drops[dropped_index]];
+          unrequested_drops.delete(dropped_index);
+        end else if (line != null) begin
           check_lowest_free(line, tag);
+
+          // lines of the bank are allocated in arrival order
+          for (int i = unrequested_drops.size() - 1; i >= 0; i--) begin
+            if (lines[unrequested_drops[i]].bank == bank && unrequested_drops[i] < line.seq) begin
+              unrequested_drops.delete(i);
+            end
+          end
         end
         if (line == null) begin
           string known;
@@ -602,6 +670,13 @@ package tapir_ref_pkg;
         if (command_open[line.bank] && command_stream[line.bank] == line.stream) begin
           if (command_drop[line.bank]) begin
             line.drop_may = 1;
+
+            // younger lines of the stream wait behind it, so they may go too
+            foreach (live[i]) begin
+              if (live[i].seq > line.seq && live[i].stream == line.stream && !live[i].presented) begin
+                live[i].drop_may = 1;
+              end
+            end
           end else begin
             line.replay_may = 1;
           end
@@ -636,7 +711,10 @@ package tapir_ref_pkg;
       end
       line.presented = 1;
       line.present_cycle = cycle;
-      line.drop_may = 0;
+      if (line.drop_may) begin
+        line.drop_may = 0;
+        check_ahead(line);
+      end
 
       // ID and translation
       if (!line.requested || awid != line.tag) begin
@@ -789,6 +867,12 @@ package tapir_ref_pkg;
       generation++;
       clear_counters();
       slack = expected;
+      foreach (command_arrivals[b]) begin
+        command_arrivals[b].delete();
+      end
+      unrequested_drops.delete();
+      dropped_ahead = 0;
+      ahead_known = 0;
     endfunction
 
     function void register_reset();
@@ -856,18 +940,16 @@ package tapir_ref_pkg;
         end
       end
       if (drop) begin
-        // A line that has not sent its translation request may still wait
-        // in ingress for a free entry, and the command need not reach it.
+        // Every line of the stream taken so far goes, allocated or still at
+        // ingress. An undecided line that an earlier DROPPED read may have
+        // counted leaves that count unknown until the next read.
         for (int i = live.size() - 1; i >= 0; i--) begin
           if (live[i].bank == bank && live[i].stream == stream && live[i].seq >= oldest) begin
-            if (!live[i].requested) begin
-              live[i].drop_may = 1;
-            end else begin
-              live[i].state = LINE_DROPPED;
-              live.delete(i);
-              expected.dropped++;
-              count++;
+            if (live[i].drop_may && live[i].drop_read) begin
+              ahead_known = 0;
             end
+            mark_dropped(live[i]);
+            count++;
           end
         end
       end else begin
@@ -883,8 +965,55 @@ package tapir_ref_pkg;
       return count;
     endfunction
 
-    function void command_done(int bank);
+    // COMMAND write response. A line of the stream taken from the link
+    // before the write handshake was there before the command reached the
+    // bank, so it is dropped. One taken from the handshake on may go either way.
+    function void command_done(int bank, longint handshake_cycle);
+      tapir_line line;
+      foreach (command_arrivals[bank][i]) begin
+        line = lines[command_arrivals[bank][i]];
+        if (line.accept_cycle >= handshake_cycle) begin
+          continue;
+        end
+        if (line.presented) begin
+          error($sformatf("%s was taken before the handshake of the drop command in bank %0d, but is presented",
+                          line.name(), bank));
+        end else if (line.state == LINE_LIVE) begin
+          mark_dropped(line);
+        end
+      end
+      command_arrivals[bank].delete();
       command_open[bank] = 0;
+    endfunction
+
+    // DROPPED read after a drop's write response: every line the drop took
+    // is in it, and at most the lines that are still undecided besides
+    function void dropped_read(int bank, logic [31:0] value);
+      int open;
+      open = 0;
+      foreach (live[i]) begin
+        if (live[i].drop_may) begin
+          open++;
+        end
+      end
+      if (value < expected.dropped || value > expected.dropped + open) begin
+        if (open == 0) begin
+          error($sformatf("DROPPED reads %0d after the write response of the drop in bank %0d, expected %0d",
+                          value, bank, expected.dropped));
+        end else begin
+          error($sformatf("DROPPED reads %0d after the write response of the drop in bank %0d, expected %0d to %0d",
+                          value, bank, expected.dropped, expected.dropped + open));
+        end
+        ahead_known = 0;
+        return;
+      end
+      dropped_ahead = value - expected.dropped;
+      ahead_known = 1;
+      foreach (live[i]) begin
+        if (live[i].drop_may) begin
+          live[i].drop_read = 1;
+        end
+      end
     endfunction
 
     // lines that a drop may have taken and that never reached the fabric
@@ -893,12 +1022,11 @@ package tapir_ref_pkg;
       count = 0;
       for (int i = live.size() - 1; i >= 0; i--) begin
         if (live[i].drop_may && !live[i].presented && !live[i].xlat_outstanding) begin
-          live[i].state = LINE_DROPPED;
-          live.delete(i);
-          expected.dropped++;
+          mark_dropped(live[i]);
           count++;
         end
       end
+      unrequested_drops.delete();
       return count;
     endfunction
 

@@ -318,8 +318,10 @@ module tapir_rob_tb;
   longint last_request_cycle = 0;
   logic [8:0] last_request_tag = '0;
 
-  // responses of a held bank wait here, then leave back to back
+  // responses of a held bank, or to the first request of a held line, wait
+  // here, then leave back to back
   bit xlat_hold_bank[BANKS] = '{default: 1'b0};
+  bit xlat_hold_line[logic [41:0]];
   logic [63:0] xlat_held[BANKS][$];
   logic [63:0] xlat_burst[$];
 
@@ -418,6 +420,11 @@ module tapir_rob_tb;
       rsp = {code, attr, phys_line(vline), 1'b0, req[58:50]};
     end
     xlat_count++;
+    if (!req[59] && xlat_hold_line.exists(vline)) begin
+      xlat_hold_line.delete(vline);
+      xlat_held[req[57:55]].push_back(rsp);
+      return;
+    end
     if (xlat_hold_bank[req[57:55]]) begin
       xlat_held[req[57:55]].push_back(rsp);
       return;
@@ -433,6 +440,13 @@ module tapir_rob_tb;
       xlat_responses++;
     end
   endtask
+
+  // send the held responses of a bank back to back
+  function automatic void release_translations(input int bank);
+    while (xlat_held[bank].size() != 0) begin
+      xlat_burst.push_back(xlat_held[bank].pop_front());
+    end
+  endfunction
 
   // A scheduled response goes first, and a burst fills every other cycle.
   task automatic xlat_drive();
@@ -834,6 +848,9 @@ module tapir_rob_tb;
 
   localparam int CSR_TIMEOUT = 64;
 
+  // cycle of the later of the AW and W handshakes of the last write
+  longint csr_write_cycle = 0;
+
   // write with AW and W together (order 0), AW first (1) or W first (2)
   task automatic csr_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
                            input int order = 0);
@@ -860,6 +877,9 @@ module tapir_rob_tb;
       @(posedge clk_csr);
       aw_fire = csr_awvalid && csr_awready;
       w_fire = csr_wvalid && csr_wready;
+      if ((aw_done || aw_fire) && (w_done || w_fire)) begin
+        csr_write_cycle = cycle;
+      end
       @(negedge clk);
       if (aw_fire) begin
         aw_done = 1'b1;
@@ -1154,9 +1174,12 @@ module tapir_rob_tb;
     end
   endtask
 
-  // release (drop = 0) or drop the stream of a bank's fault record
+  // Release (drop = 0) or drop the stream of a bank's fault record. DROPPED
+  // is read at once after a drop, because it must count every line that the
+  // drop took by the command's write response.
   task automatic command(input int bank, input bit drop, output int named);
     record_t record;
+    logic [31:0] dropped;
     wait_record(bank);
     read_record(bank, record);
     named = model.check_record(bank, record);
@@ -1165,7 +1188,11 @@ module tapir_rob_tb;
     end
     void'(model.command_issue(bank, drop, named));
     csr_write(REG_COMMAND, {23'b0, drop, 5'b0, 3'(bank)});
-    model.command_done(bank);
+    model.command_done(bank, csr_write_cycle);
+    if (drop) begin
+      csr_read(REG_DROPPED, dropped);
+      model.dropped_read(bank, dropped);
+    end
   endtask
 
   // traffic
@@ -1266,14 +1293,8 @@ module tapir_rob_tb;
     return int'(((longint'(last) - longint'(first)) * 1000) / cycles);
   endfunction
 
+  // any latency that the interface allows for the stated rates
   task automatic set_stated_latencies();
-    xlat_min_latency = 15;
-    xlat_max_latency = 20;
-    b_min_latency = 30;
-    b_max_latency = 40;
-  endtask
-
-  task automatic set_short_latencies();
     xlat_min_latency = 1;
     xlat_max_latency = 20;
     b_min_latency = 1;
@@ -1292,14 +1313,16 @@ module tapir_rob_tb;
     int figure;
     set_stated_latencies();
     avoid_hazards = 1'b1;
-    round_first = traffic(1600, PATTERN_ROUND4);
-    pairs_first = traffic(1600, PATTERN_PAIRS4);
+    round_first = traffic(3700, PATTERN_ROUND4);
+    pairs_first = traffic(3700, PATTERN_PAIRS4);
     random_first = traffic(1200, PATTERN_RANDOM8);
-    wait_accepted(round_first + 1500);
-    round_rate = rate(round_first + 200, round_first + 1500);
+
+    // measure 3,000 lines of each order after 600 of warm-up
+    wait_accepted(round_first + 3600);
+    round_rate = rate(round_first + 600, round_first + 3600);
     progress($sformatf("round robin over four banks: %0d lines per 1000 cycles", round_rate));
-    wait_accepted(pairs_first + 1500);
-    pairs_rate = rate(pairs_first + 200, pairs_first + 1500);
+    wait_accepted(pairs_first + 3600);
+    pairs_rate = rate(pairs_first + 600, pairs_first + 3600);
     progress($sformatf("pairs over four banks: %0d lines per 1000 cycles", pairs_rate));
     wait_accepted(random_first + 1100);
     random_rate = rate(random_first + 200, random_first + 1100);
@@ -1318,7 +1341,11 @@ module tapir_rob_tb;
     int commits;
     int figure;
     int bank_rate;
+
+    // bank 7 with its translations in near arrival order
     set_stated_latencies();
+    xlat_min_latency = 15;
+    b_min_latency = 30;
     avoid_hazards = 1'b1;
     commits = present_cycles.size();
     first = traffic(400, PATTERN_SINGLE, 7);
@@ -1401,7 +1428,7 @@ module tapir_rob_tb;
   task automatic run_burst();
     int unsigned first;
     int figure;
-    set_short_latencies();
+    set_stated_latencies();
     avoid_hazards = 1'b1;
     first = traffic(800, PATTERN_PAIRS8);
     wait_accepted(first + 750);
@@ -1754,7 +1781,7 @@ module tapir_rob_tb;
     logic [7:0] streams[16];
     logic [41:0] base;
     logic [41:0] twin;
-    set_short_latencies();
+    set_stated_latencies();
 
     // same lines from streams in every bank
     foreach (hot_lines[i]) begin
@@ -1780,7 +1807,7 @@ module tapir_rob_tb;
       offer(bank_stream($urandom_range(7, 0), $urandom_range(31, 0)), twin, 1'b0, $urandom_range(3, 0));
     end
     check_block_empty("different lines with one hash");
-    set_short_latencies();
+    set_stated_latencies();
 
     // age and stream order at every entry
     for (int group = 0; group < 2; group++) begin
@@ -1835,9 +1862,89 @@ module tapir_rob_tb;
     int unsigned first;
     int got;
     int bank;
+    int taken;
+    int unsigned later;
+    longint last_accept;
     logic [31:0] status;
     logic [31:0] dropped_before;
-    set_short_latencies();
+    set_stated_latencies();
+
+    // Drop three lines of a stream, the first faulted and the last with its
+    // translation held past the command. DROPPED must count all three by
+    // the command's write response.
+    bank = 6;
+    stream = bank_stream(bank, 15);
+    first = traffic(0, PATTERN_SINGLE);
+    for (int i = 0; i < 3; i++) begin
+      vline = next_vline(stream);
+      if (i == 0) begin
+        xlat_fault_code[vline] = 8'h25;
+      end
+      if (i == 2) begin
+        xlat_hold_line[vline] = 1'b1;
+      end
+      offer(stream, vline);
+    end
+    while (!finished && !(link_seq > first + 2 && model.lines[first].faulted && model.lines[first + 2].requested)) begin
+      @(posedge clk);
+    end
+    progress($sformatf("stream %02h faulted in cycle %0d, translation of its third line held",
+                       stream, model.lines[first].fault_cycle));
+    dropped_before = model.expected.dropped;
+    command(bank, 1'b1, got);
+    if (model.expected.dropped - dropped_before != 3) begin
+      fail($sformatf("drop with a translation held took %0d lines, expected 3", model.expected.dropped - dropped_before));
+    end
+    wait_cycles(20);
+    release_translations(bank);
+    check_block_empty("drop with a translation held");
+
+    // Fault the first line of a stream, then fill its bank with the younger
+    // lines until more of them wait at ingress with link_ready low. The drop
+    // must take every line taken from the link, waiting ones included.
+    bank = 4;
+    stream = bank_stream(bank, 14);
+    first = traffic(0, PATTERN_SINGLE);
+    for (int i = 0; i < entries + 4; i++) begin
+      vline = next_vline(stream);
+      if (i == 0) begin
+        xlat_fault_code[vline] = 8'h24;
+      end
+      offer(stream, vline);
+    end
+    last_accept = cycle;
+    taken = 0;
+    while (cycle - last_accept < 40 && !finished) begin
+      @(posedge clk);
+      if (int'(link_seq - first) != taken) begin
+        taken = int'(link_seq - first);
+        last_accept = cycle;
+      end
+    end
+    progress($sformatf("%0d lines of stream %02h taken into bank %0d, %0d of them beyond its %0d entries",
+                       taken, stream, bank, taken - entries, entries));
+    if (taken <= entries) begin
+      progress("note: no line waited at ingress, so the drop did not meet one");
+    end
+    dropped_before = model.expected.dropped;
+    command(bank, 1'b1, got);
+    if (model.expected.dropped - dropped_before != taken) begin
+      fail($sformatf("drop with lines at ingress took %0d lines, expected the %0d taken from the link",
+                     model.expected.dropped - dropped_before, taken));
+    end
+
+    // check that the next line of the stream is written as usual
+    later = traffic(0, PATTERN_SINGLE);
+    offer(stream, next_vline(stream));
+    check_block_empty("drop with lines waiting at ingress");
+    for (int i = 0; i < taken; i++) begin
+      if (model.lines[first + i].presented) begin
+        fail($sformatf("%s was taken before the drop but is written", model.lines[first + i].name()));
+      end
+    end
+    if (!model.lines[later].presented) begin
+      fail($sformatf("%s, taken after the drop's write response, was not written", model.lines[later].name()));
+    end
 
     // fault and release, with the interrupt enabled
     write_irq_enable(8'h08);
@@ -2120,7 +2227,7 @@ module tapir_rob_tb;
     int combination;
     int mode;
     int word;
-    set_short_latencies();
+    set_stated_latencies();
 
     // each bank gets every mode on both words over six rounds
     for (int round = 0; round < 6; round++) begin
@@ -2239,7 +2346,7 @@ module tapir_rob_tb;
     int unsigned seq;
     int got;
     int inject_banks[4] = '{1, 3, 5, 6};
-    set_short_latencies();
+    set_stated_latencies();
 
     // idle reset: register access during it, a line in the first cycle after
     void'(traffic(100, PATTERN_ROUND8));
@@ -2289,7 +2396,7 @@ module tapir_rob_tb;
     b_max_latency = 90;
     wait_cycles(12);
     pulse_core_reset(3, rise);
-    set_short_latencies();
+    set_stated_latencies();
     wait_cycles(8);
     pulse_core_reset(3, rise);
     progress($sformatf("second core reset with %0d translations and writes from before the first outstanding",
@@ -2305,7 +2412,7 @@ module tapir_rob_tb;
     b_max_latency = 5;
     wait_cycles(10);
     pulse_core_reset(3, rise);
-    set_short_latencies();
+    set_stated_latencies();
     progress($sformatf("core reset with %0d slow translations outstanding", model.outstanding_translations()));
     check_block_empty("core reset with slow translations");
 
@@ -2391,7 +2498,7 @@ module tapir_rob_tb;
     logic [41:0] vline;
     int got;
     int waited;
-    set_short_latencies();
+    set_stated_latencies();
     write_irq_enable(8'hFF);
 
     // a held stream, armed injection and traffic when the reset arrives
@@ -2468,7 +2575,7 @@ module tapir_rob_tb;
     longint b_cycle;
     int waited;
     int got;
-    set_short_latencies();
+    set_stated_latencies();
 
     // reset values
     csr_expect(REG_STATUS, 32'h100, "STATUS after reset");
@@ -2677,9 +2784,7 @@ module tapir_rob_tb;
       while (cycle + 1 < start && !finished) begin
         @(posedge clk);
       end
-      while (xlat_held[bank].size() != 0) begin
-        xlat_burst.push_back(xlat_held[bank].pop_front());
-      end
+      release_translations(bank);
       wait_link_idle();
       wait_cycles(2 * held);
     end
@@ -2747,7 +2852,7 @@ module tapir_rob_tb;
 
   task automatic run_backpressure();
     int unsigned first;
-    set_short_latencies();
+    set_stated_latencies();
 
     // single-cycle drops at full rate
     aw_ready_pct = 85;

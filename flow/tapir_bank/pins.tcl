@@ -22,7 +22,7 @@ set pin_groups {
   {chain_release_valid chain_release_bank chain_release_entry}
   {release_valid release_entry}
   {bdone_valid bdone_entry}
-  {cmd_valid cmd_drop drop_done}
+  {cmd_valid cmd_drop drop_count}
   {fault_valid fault_stream fault_entry fault_code fault_line}
 }
 set clock_pin clk

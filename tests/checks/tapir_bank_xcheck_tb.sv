@@ -55,7 +55,7 @@ module tapir_bank_xcheck_tb;
   wire         chain_release_valid;
   wire [2:0]   chain_release_bank;
   wire [4:0]   chain_release_entry;
-  wire         drop_done;
+  wire [4:0]   drop_count;
   wire         xreq_valid;
   wire [4:0]   xreq_entry;
   wire [7:0]   xreq_stream;
@@ -80,11 +80,12 @@ module tapir_bank_xcheck_tb;
 
   tapir_bank dut (.*);
 
-  // Every one-bit output is checked. scan_out is left out: it shows the last
-  // flop of each chain, and most of those hold data that no reset clears.
+  // Every one-bit output and the bits of drop_count are checked. scan_out is
+  // left out: it shows the last flop of each chain, and most of those hold
+  // data that no reset clears.
   localparam integer CONTROLS = 16;
   wire [CONTROLS-1:0] control = {free0_valid, free1_valid, wbuf_credit, chain_hit, chain_release_valid,
-                                 drop_done, xreq_valid, xreq_replay, commit_req, cw_valid, cw_word, cw_poison,
+                                 |drop_count, xreq_valid, xreq_replay, commit_req, cw_valid, cw_word, cw_poison,
                                  cw_corrected, cw_uncorrectable, fault_valid, inject_armed};
   reg [8*20-1:0] names [0:CONTROLS-1];
 
@@ -94,7 +95,7 @@ module tapir_bank_xcheck_tb;
     names[13] = "wbuf_credit";
     names[12] = "chain_hit";
     names[11] = "chain_release_valid";
-    names[10] = "drop_done";
+    names[10] = "drop_count";
     names[9] = "xreq_valid";
     names[8] = "xreq_replay";
     names[7] = "commit_req";
