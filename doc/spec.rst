@@ -85,10 +85,10 @@ stream in that cycle and never allocates a marked line, and a line that it
 allocates in that cycle reaches the bank before the drop. A line of the
 stream taken from the link after the marks is allocated as usual. If it is
 allocated in the cycle of the drop, it waits until the dropped lines have
-been freed. The bank counts the lines that the drop marks in the cycle
-after the command and reports the count a cycle later, and the top counts
-each line that it discards, so ``DROPPED`` holds every discarded line before
-the command's write response.
+been freed. The bank reports the number of lines that the drop marks in
+the cycle after the command, and the top counts each line that it
+discards, so ``DROPPED`` holds every discarded line before the command's
+write response.
 
 ECC and poison
 ~~~~~~~~~~~~~~
@@ -234,9 +234,9 @@ bits wide. Pulses last one cycle.
        otherwise ``free1``, and if both are masked or invalid it allocates
        nothing in this bank from that cycle's offers. ``alloc_valid`` is
        high in at most two consecutive cycles. An allocation's address
-       waits in a four-row write queue while a good translation response
-       takes the register file's write port. The bank withholds both offers
-       while three rows wait, so the queue never overflows. A freed entry
+       waits in a ring of four rows while a good translation response takes
+       the register file's write port. The bank withholds both offers while
+       three rows are in use, so the ring never overflows. A freed entry
        is offered from the second cycle after its B response.
    * - ``wbuf_credit``
      - Pulse: one line has left the input buffer. The top starts with two
@@ -249,7 +249,7 @@ bits wide. Pulses last one cycle.
        completion: a completed line releases this successor. At most one a cycle:
        a dropped line completes only in a cycle without ``bdone_valid``.
    * - ``drop_count[4:0]``
-     - For one cycle, two cycles after ``cmd_valid``: the number of lines
+     - For one cycle, the cycle after ``cmd_valid``: the number of lines
        that the drop marked. Zero otherwise. Added to ``DROPPED``.
    * - ``xreq_valid``, ``xreq_entry``, ``xreq_stream[7:0]``,
        ``xreq_line[41:0]``, ``xreq_replay``

@@ -220,6 +220,7 @@ module tapir_bank (
   ) u_xlat (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .alloc_valid        (alloc_valid),
     .alloc_entry        (alloc_entry),
     .alloc_stream       (alloc_stream),

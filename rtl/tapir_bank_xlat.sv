@@ -5,6 +5,7 @@ module tapir_bank_xlat #(
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   input  logic                                   alloc_valid,
   input  logic [tapir_pkg::ENTRY_BITS-1:0]        alloc_entry,
@@ -170,95 +171,92 @@ module tapir_bank_xlat #(
     end
   end
 
-  // Allocation writes wait in a queue when a good response takes the
-  // register file write port. The queue is empty in most cycles.
+  // Allocation writes wait in a ring of rows when a good response takes the
+  // register file write port. The ring is empty in most cycles.
   localparam int ROWS = 4;
 
-  logic [ROWS-1:0]                  queue_valid_q;
-  logic [ROWS-1:0][ENTRY_BITS-1:0]  queue_entry_q;
-  logic [ROWS-1:0][VLINE_BITS-1:0]  queue_line_q;
-  logic [ROWS-1:0]                  queue_keep;
-  logic [ROWS-1:0]                  queue_valid_next;
-  logic [ROWS-1:0][ENTRY_BITS-1:0]  queue_entry_next;
-  logic [ROWS-1:0][VLINE_BITS-1:0]  queue_line_next;
+  logic [ROWS-1:0]                  row_valid_q;
+  logic [ROWS-1:0][ENTRY_BITS-1:0]  row_entry_q;
+  logic [ROWS-1:0][VLINE_BITS-1:0]  row_line_q;
+  logic [1:0]                       head_q;
+  logic [1:0]                       tail_q;
+  logic [2:0]                       used_q;
+  logic [ROWS-1:0]                  row_keep;
   logic                             head_valid;
   logic [ENTRY_BITS-1:0]            head_entry;
   logic [VLINE_BITS-1:0]            head_line;
+  logic                             queue_advance;
   logic                             queue_push;
-  logic                             queue_full;
+  logic [2:0]                       used_next;
 
   // Cancel a queued row that a good response or a new allocation replaces,
-  // so that a stale line address never lands after the new row.
+  // so that a stale line address never lands after the new row. A
+  // cancelled row keeps its place in the ring until the head passes it.
   always_comb begin
     for (int k = 0; k < ROWS; k++) begin
-      queue_keep[k] = queue_valid_q[k] && !(good_response && (queue_entry_q[k] == xrsp_entry)) && !(alloc_valid && (queue_entry_q[k] == alloc_entry));
+      row_keep[k] = row_valid_q[k] && !(good_response && (row_entry_q[k] == xrsp_entry)) && !(alloc_valid && (row_entry_q[k] == alloc_entry));
     end
   end
 
-  // write the oldest kept row when no good response takes the port
-  always_comb begin
-    head_valid = 1'b0;
-    head_entry = '0;
-    head_line = '0;
-    for (int k = ROWS - 1; k >= 0; k--) begin
-      if (queue_keep[k]) begin
-        head_valid = 1'b1;
-        head_entry = queue_entry_q[k];
-        head_line = queue_line_q[k];
-      end
-    end
-  end
+  assign head_valid = row_keep[head_q];
+  assign head_entry = row_entry_q[head_q];
+  assign head_line = row_line_q[head_q];
 
+  // write the head row when no good response takes the port, skip a
+  // cancelled one at once
+  assign queue_advance = (used_q != 3'd0) && !(head_valid && good_response);
   assign queue_push = alloc_valid && (good_response || head_valid);
-
-  // compact the rows that stay and append the allocation
-  always_comb begin
-    logic skip;
-    int   slot;
-    skip = !good_response;
-    slot = 0;
-    queue_valid_next = '0;
-    queue_entry_next = queue_entry_q;
-    queue_line_next = queue_line_q;
-    for (int k = 0; k < ROWS; k++) begin
-      if (queue_keep[k]) begin
-        if (skip) begin
-          skip = 1'b0;
-        end else begin
-          queue_valid_next[slot] = 1'b1;
-          queue_entry_next[slot] = queue_entry_q[k];
-          queue_line_next[slot] = queue_line_q[k];
-          slot = slot + 1;
-        end
-      end
-    end
-    queue_full = queue_push && (slot == ROWS);
-    if (queue_push && (slot < ROWS)) begin
-      queue_valid_next[slot] = 1'b1;
-      queue_entry_next[slot] = alloc_entry;
-      queue_line_next[slot] = alloc_line;
-    end
-  end
+  assign used_next = used_q + 3'(queue_push) - 3'(queue_advance);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid_q <= '0;
+      row_valid_q <= '0;
+      head_q <= '0;
+      tail_q <= '0;
+      used_q <= '0;
     end else begin
-      queue_valid_q <= queue_valid_next;
+      for (int k = 0; k < ROWS; k++) begin
+        if (queue_push && (tail_q == 2'(k))) begin
+          row_valid_q[k] <= 1'b1;
+        end else if (queue_advance && (head_q == 2'(k))) begin
+          row_valid_q[k] <= 1'b0;
+        end else begin
+          row_valid_q[k] <= row_keep[k];
+        end
+      end
+      head_q <= head_q + 2'(queue_advance);
+      tail_q <= tail_q + 2'(queue_push);
+      used_q <= used_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    queue_entry_q <= queue_entry_next;
-    queue_line_q <= queue_line_next;
+  for (genvar k = 0; k < ROWS; k++) begin : g_row
+    logic                  row_clk;
+    logic [ENTRY_BITS-1:0] entry_q;
+    logic [VLINE_BITS-1:0] line_q;
+
+    tapir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && (tail_q == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      entry_q <= alloc_entry;
+      line_q <= alloc_line;
+    end
+
+    assign row_entry_q[k] = entry_q;
+    assign row_line_q[k] = line_q;
   end
 
-  // Withhold the free-entry offers only while three rows wait, because a
-  // bank that withholds them at one row misses lines at full link rate.
-  // An allocation arrives three cycles after the offer that allowed it,
-  // and the top never allocates to one bank in three consecutive cycles,
-  // so the queue holds at most four rows.
-  assign alloc_allowed = !queue_valid_next[2];
+  // Withhold the free-entry offers only while three rows are in use,
+  // because a bank that withholds them at one row misses lines at full
+  // link rate. An allocation arrives three cycles after the offer that
+  // allowed it, and the top never allocates to one bank in three
+  // consecutive cycles, so the ring holds at most four rows.
+  assign alloc_allowed = used_next < 3'd3;
 
   // arbitrate the write port
   always_comb begin
@@ -310,7 +308,7 @@ module tapir_bank_xlat #(
 
   assign credit_ok = credits_q != 2'd0;
   assign read_slot_free = !read_valid_q || rf_read_grant;
-  assign rows_current = !(|queue_valid_q);
+  assign rows_current = !(|row_valid_q);
   assign fifo_empty = fifo_head_q == fifo_tail_q;
 
   // Pick the next replay and the oldest faulted entry a cycle ahead. A
@@ -477,7 +475,7 @@ module tapir_bank_xlat #(
   always @(posedge clk) begin
     if (checks_armed && rst_n) begin
       assert (!xrsp_valid || outstanding[xrsp_entry]) else $error("translation response for entry %0d without a request", xrsp_entry);
-      assert (!queue_full) else $error("allocation write queue overflow");
+      assert (!(used_q == 3'(ROWS) && queue_push && !queue_advance)) else $error("allocation write queue overflow");
       assert (!(credits_q == 2'd2 && xreq_credit && consume == 2'd0)) else $error("more than two translation credits");
       assert (consume <= credits_q) else $error("translation request without a credit");
       assert (!(fifo_push && fifo_head_q == {!fifo_tail_q[ENTRY_BITS], fifo_tail_q[ENTRY_BITS-1:0]})) else $error("request queue overflow");

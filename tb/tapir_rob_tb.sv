@@ -1341,11 +1341,7 @@ module tapir_rob_tb;
     int commits;
     int figure;
     int bank_rate;
-
-    // bank 7 with its translations in near arrival order
     set_stated_latencies();
-    xlat_min_latency = 15;
-    b_min_latency = 30;
     avoid_hazards = 1'b1;
     commits = present_cycles.size();
     first = traffic(400, PATTERN_SINGLE, 7);
@@ -1357,8 +1353,7 @@ module tapir_rob_tb;
     progress($sformatf("bank 7 alone: %0d lines accepted and %0d committed per 1000 cycles",
                        rate(first + 80, first + 380), figure));
 
-    // the other banks alone, more briefly, with translations out of order
-    xlat_min_latency = 1;
+    // the other banks alone, more briefly
     for (int bank = 0; bank < BANKS - 1; bank++) begin
       first = traffic(70, PATTERN_SINGLE, bank);
       wait_accepted(first + 65);

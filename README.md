@@ -12,7 +12,12 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 
 ![Routed top level with the eight banks](doc/figures/tapir_rob_route.png)
 
-The block is not signed off. Both levels are routed to GDS; the top's last
+The block is not signed off. The RTL changed at 1b8ccd2: a drop now takes
+the lines that wait at ingress, `DROPPED` counts a drop by its write response,
+and a bank keeps one line a cycle over four banks at any latency in the stated
+range (`runs/bench_drop_and_rate.rst`). The layouts, and every layout and
+sign-off figure below, are of the RTL of eb1ddab; the layout of the new RTL is
+not finished. On that RTL both levels are routed to GDS; the top's last
 finished route (the seventh build) left 11 router markers at the inner banks'
 edges, and the open items are listed below and in `signoff/pending`. An eighth
 build of the top, from the global route with the scripts of commit c46b14a, was
@@ -51,11 +56,11 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Testbench figures come from the RTL and testbench of 1b8ccd2 (`make sim-all`, seeds 1 to 12). Layout figures are of the RTL of eb1ddab. Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs); 949 random over eight banks | bench `workload` | met |
+| sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs, 3,000 lines each, latencies over the whole stated range, seeds 1 to 12); 971 random over eight banks at seed 1 | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 on each of the eight banks, on RTL and on both levels' netlists | bench `latency`; `check_targets.py` | met |
 | core clock 850 MHz at SS | bank +15.9 ps; top +7.1 ps; flat -5.8 ps at 4 endpoints into `u_bank6`'s register file | sign-off `slack`; `make flat-timing` | bank and top met; flat open |
@@ -82,7 +87,8 @@ Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) 
 Closed on this build:
 
 - the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`;
-- the RTL of both levels, frozen at eb1ddab; the testbench with every run passing on RTL and on both levels' netlists;
+- the RTL of both levels at 1b8ccd2, with every testbench run passing on it at seeds 1 to 12; the testbench passed on both levels' netlists of the RTL of eb1ddab, and has not been run on netlists of the new RTL;
+- the drop of lines waiting at ingress, `DROPPED` by a drop's write response, and one line a cycle over four banks at latencies over the whole stated range (`runs/bench_drop_and_rate.rst`);
 - the bank: SIGNOFF PASS, with its IR drop at 0.42%;
 - both levels routed to GDS with no antenna violation; drc (on the merged GDS), lvs, `ir`, `clocks` and `levels` passing at the top;
 - the clock arrival of every bank within 30 ps of the top's mean at SS and FF on the flat run;
@@ -90,7 +96,9 @@ Closed on this build:
 - scan shift through every chain, the netlist four-state runs, SLVT share, utilization and channels, and the hand-off views (`make views`, 33 views);
 - repeaters at the top region's edge on 2,703 long bank wires, and no M2 or M3 in the channels for either router, which took the flat slew misses from 681 (fifth build) to 101 pins, flat setup from -41.2 to -5.8 ps, and met the top's setup (+7.1 ps).
 
-Open, each with its figure in `signoff/pending`:
+Open (the sign-off items among these have their figures in `signoff/pending`):
+
+- the layout of the RTL of 1b8ccd2: both levels must be built, signed off and checked again (`make signoff`), and `doc/pins*.rst` regenerated from the new bank (`make pin-tables`), since the bank's `drop_done` pin became the five pins of `drop_count`. Every layout figure and open item below is of the RTL of eb1ddab;
 
 - the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. The eighth build's two tries missed (a thin M4 region adjustment that changed nothing, U16, and an M5 blockage that the router shorted); the fix now in `global_route.tcl` takes M4 out of the whole gcell row at each edge, and a trial global route moved every M4 run off those rows along the channels, but it is not yet routed;
 - the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path where the global route's repair stopped (U13); the finishing step after the global route (`hold_finish.tcl`) took the eighth build's estimate to +14.9 ps, but no route of that build finished;
