@@ -40,8 +40,8 @@ the ``faults`` run check the drop count with a translation held past the
 command and the drop of lines waiting at ingress. The reference model
 reads ``DROPPED`` after every drop's write response.
 
-The runs were made with Verilator 5.046 on the testbench of 1b8ccd2, first
-on the RTL of 5d5bf69, then on the RTL of 1b8ccd2.
+The runs were made with Verilator 5.046, first on the testbench of 1b8ccd2
+with the RTL of 5d5bf69, then on the RTL and testbench of 60f5dc8.
 
 .. code-block:: text
 
@@ -56,7 +56,7 @@ on the RTL of 5d5bf69, then on the RTL of 1b8ccd2.
 
    * - Figure
      - RTL of 5d5bf69
-     - RTL of 1b8ccd2
+     - RTL of 60f5dc8
    * - Round robin over four banks, lines per 1,000 cycles
      - 967 to 975 (five seeds)
      - 1000 (seeds 1 to 12)
