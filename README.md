@@ -98,7 +98,7 @@ Closed on this build:
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the layout of the RTL of 60f5dc8: both levels must be built, signed off and checked again (`make signoff`), and `doc/pins*.rst` regenerated from the new bank (`make pin-tables`), since the bank's `drop_done` pin became the five pins of `drop_count`. Every layout figure and open item below is of the RTL of eb1ddab;
+- the layout of the RTL of 60f5dc8: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. Every layout figure and open item below is of the RTL of eb1ddab;
 
 - the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. The eighth build's two tries missed (a thin M4 region adjustment that changed nothing, U16, and an M5 blockage that the router shorted); the fix now in `global_route.tcl` takes M4 out of the whole gcell row at each edge, and a trial global route moved every M4 run off those rows along the channels, but it is not yet routed;
 - the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path where the global route's repair stopped (U13); the finishing step after the global route (`hold_finish.tcl`) took the eighth build's estimate to +14.9 ps, but no route of that build finished;
