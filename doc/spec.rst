@@ -85,10 +85,10 @@ stream in that cycle and never allocates a marked line, and a line that it
 allocates in that cycle reaches the bank before the drop. A line of the
 stream taken from the link after the marks is allocated as usual. If it is
 allocated in the cycle of the drop, it waits until the dropped lines have
-been freed. The bank reports the number of lines that the drop marks in
-the cycle after the command, and the top counts each line that it
-discards, so ``DROPPED`` holds every discarded line before the command's
-write response.
+been freed. The bank reports the number of lines that the drop marks two
+cycles after the command, and the top counts each line that it discards,
+so ``DROPPED`` holds every discarded line before the command's write
+response.
 
 ECC and poison
 ~~~~~~~~~~~~~~
@@ -249,7 +249,7 @@ bits wide. Pulses last one cycle.
        completion: a completed line releases this successor. At most one a cycle:
        a dropped line completes only in a cycle without ``bdone_valid``.
    * - ``drop_count[4:0]``
-     - For one cycle, the cycle after ``cmd_valid``: the number of lines
+     - For one cycle, two cycles after ``cmd_valid``: the number of lines
        that the drop marked. Zero otherwise. Added to ``DROPPED``.
    * - ``xreq_valid``, ``xreq_entry``, ``xreq_stream[7:0]``,
        ``xreq_line[41:0]``, ``xreq_replay``

@@ -229,22 +229,19 @@ module tapir_bank_match #(
     end
   end
 
-  // Count the lines that a drop adds. An entry dropped before, and blocked
-  // again by a later fault of its stream, is counted only once. The command
-  // gates the count only at its end, to keep the input off the adders.
-  logic [ENTRIES-1:0] drop_candidate;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      drop_candidate[i] = record_match[i] && (faulted_now[i] || blocked[i]) && !dropped_q[i];
-    end
-  end
+  // Count the lines that a drop adds, from a register of the newly marked
+  // entries, because the adders do not fit behind the drop decision in one
+  // cycle. An entry dropped before, and blocked again by a later fault of
+  // its stream, is counted only once.
+  logic [ENTRIES-1:0] newly_dropped_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      newly_dropped_q <= '0;
       drop_count <= '0;
     end else begin
-      drop_count <= drop_command ? count_ones(drop_candidate) : '0;
+      newly_dropped_q <= dropping & ~dropped_q;
+      drop_count <= count_ones(newly_dropped_q);
     end
   end
 

@@ -149,14 +149,27 @@ proc scan_stitch_chains {args} {
     incr start $count
     lassign [lindex $ports $band] port_y port_x k in_term out_term
 
-    # Walk the band as a serpentine of strips
+    # Walk the band as a serpentine of an even number of strips. With an
+    # odd number the chain ends across the band from its ports, and the
+    # wire from the last flop to the scan output then misses the output's
+    # budget in the functional mode.
     set base [lindex $members 0 1]
     set box_x0 [lindex [lsort -integer -index 0 $members] 0 0]
     set box_x1 [lindex [lsort -integer -index 0 $members] end 0]
     set westward [expr {abs($port_x - $box_x1) < abs($port_x - $box_x0)}]
-    set strips [dict create]
-    foreach flop $members {
-      dict lappend strips [expr {([lindex $flop 1] - $base) / $strip}] $flop
+    set band_strip $strip
+    for {set attempt 0} {$attempt < 100} {incr attempt} {
+      set strips [dict create]
+      foreach flop $members {
+        dict lappend strips [expr {([lindex $flop 1] - $base) / $band_strip}] $flop
+      }
+      if {[dict size $strips] % 2 == 0} {
+        break
+      }
+      set band_strip [expr {max(1, int($band_strip * 0.95))}]
+    }
+    if {[dict size $strips] % 2 != 0} {
+      error "scan_stitch_chains: no even number of strips for chain $k"
     }
     set order {}
     foreach row [lsort -integer [dict keys $strips]] {
@@ -210,7 +223,7 @@ proc scan_stitch_chains {args} {
     }
     lassign [scan_center $previous] x y
     scan_add_buffer "scan_chain${k}_out_buffer" $buffer $last_net $out_net $x $y
-    puts "scan_stitch_chains: chain $k has [llength $order] flops"
+    puts "scan_stitch_chains: chain $k has [llength $order] flops in [dict size $strips] strips"
   }
   return $total
 }
