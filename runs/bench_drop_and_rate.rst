@@ -30,8 +30,10 @@ bank's next line four cycles later. The bank's write queue is now a ring
 of four clock-gated rows, and the offers are withheld only while three are
 in use. A first version with four rows that shifted toward the head added
 about 1,150 cells to the synthesized bank and took its placed utilization
-to 55.8%, over the floorplan gate's 55%; the ring and a drop count taken
-without a register of the marked entries keep the bank within it.
+to 55.8%, over the floorplan gate's 55%. With the ring the bank places at
+54.8%. A drop count taken straight from the command's cycle, without a
+register of the marked entries, missed setup by 156 ps at the bank's
+global route, so the register stayed.
 
 The testbench's workload run, and every run that used the narrowed range,
 now draw latencies over the whole stated range, and the workload figure is
@@ -41,7 +43,7 @@ command and the drop of lines waiting at ingress. The reference model
 reads ``DROPPED`` after every drop's write response.
 
 The runs were made with Verilator 5.046, first on the testbench of 1b8ccd2
-with the RTL of 5d5bf69, then on the RTL and testbench of 60f5dc8.
+with the RTL of 5d5bf69, then on the RTL and testbench of 215479c.
 
 .. code-block:: text
 
@@ -56,7 +58,7 @@ with the RTL of 5d5bf69, then on the RTL and testbench of 60f5dc8.
 
    * - Figure
      - RTL of 5d5bf69
-     - RTL of 60f5dc8
+     - RTL of 215479c
    * - Round robin over four banks, lines per 1,000 cycles
      - 967 to 975 (five seeds)
      - 1000 (seeds 1 to 12)

@@ -12,7 +12,7 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 
 ![Routed top level with the eight banks](doc/figures/tapir_rob_route.png)
 
-The block is not signed off. The RTL changed at 1b8ccd2 and 60f5dc8: a drop now takes
+The block is not signed off. The RTL changed at 1b8ccd2 and 215479c: a drop now takes
 the lines that wait at ingress, `DROPPED` counts a drop by its write response,
 and a bank keeps one line a cycle over four banks at any latency in the stated
 range (`runs/bench_drop_and_rate.rst`). The layouts, and every layout and
@@ -56,7 +56,7 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Testbench figures come from the RTL and testbench of 60f5dc8 (every bench run, seeds 1 to 12). Layout figures are of the RTL of eb1ddab. Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Testbench figures come from the RTL and testbench of 215479c (every bench run, seeds 1 to 12). Layout figures are of the RTL of eb1ddab. Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
@@ -87,7 +87,7 @@ Testbench figures come from the RTL and testbench of 60f5dc8 (every bench run, s
 Closed on this build:
 
 - the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`;
-- the RTL of both levels at 60f5dc8, with every testbench run passing on it at seeds 1 to 12; the testbench passed on both levels' netlists of the RTL of eb1ddab, and has not been run on netlists of the new RTL;
+- the RTL of both levels at 215479c, with every testbench run passing on it at seeds 1 to 12; the testbench passed on both levels' netlists of the RTL of eb1ddab, and has not been run on netlists of the new RTL;
 - the drop of lines waiting at ingress, `DROPPED` by a drop's write response, and one line a cycle over four banks at latencies over the whole stated range (`runs/bench_drop_and_rate.rst`);
 - the bank: SIGNOFF PASS, with its IR drop at 0.42%;
 - both levels routed to GDS with no antenna violation; drc (on the merged GDS), lvs, `ir`, `clocks` and `levels` passing at the top;
@@ -98,7 +98,7 @@ Closed on this build:
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the layout of the RTL of 60f5dc8: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. Every layout figure and open item below is of the RTL of eb1ddab;
+- the layout of the RTL of 215479c: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. Every layout figure and open item below is of the RTL of eb1ddab;
 
 - the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. The eighth build's two tries missed (a thin M4 region adjustment that changed nothing, U16, and an M5 blockage that the router shorted); the fix now in `global_route.tcl` takes M4 out of the whole gcell row at each edge, and a trial global route moved every M4 run off those rows along the channels, but it is not yet routed;
 - the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path where the global route's repair stopped (U13); the finishing step after the global route (`hold_finish.tcl`) took the eighth build's estimate to +14.9 ps, but no route of that build finished;
