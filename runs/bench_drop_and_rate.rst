@@ -83,7 +83,7 @@ waiting at ingress was read from a copy of the testbench that runs on past
 it (``DROPPED`` 13 for the expected 31 to 33 at that point, and lines 29
 and 30 written). The ``single_bank`` run, which drew its latencies for
 bank 7 from 15 to 20 and 30 to 40 cycles, now draws them over the whole
-range too, and still gives 250 lines per 1,000 cycles at seeds 1 to 3.
+range too, and still gives 250 lines per 1,000 cycles at seeds 1 to 12.
 
 The layout of this RTL has not been built yet: the bank and top figures in
 the README come from the RTL of eb1ddab.
