@@ -13,6 +13,10 @@ package tapir_ref_pkg;
   // Cycles from a B response until its entry is surely offered again.
   localparam longint FREE_MARGIN = 8;
 
+  // Cycles from a fault on xlat_rsp, or from a COMMAND write handshake,
+  // until the bank surely holds it when it picks the next record.
+  localparam longint RECORD_MARGIN = 8;
+
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONFIG = 12'h004;
@@ -300,6 +304,7 @@ package tapir_ref_pkg;
     string scope;
     longint now;
     bit command_open[BANKS];
+    longint command_cycle[BANKS];
     bit command_drop[BANKS];
     logic [7:0] command_stream[BANKS];
     int unsigned command_arrivals[BANKS][$];
@@ -324,6 +329,7 @@ package tapir_ref_pkg;
       end
       foreach (command_open[b]) begin
         command_open[b] = 0;
+        command_cycle[b] = 0;
         command_drop[b] = 0;
         command_stream[b] = '0;
         inject_mode[b] = 0;
@@ -922,6 +928,25 @@ package tapir_ref_pkg;
         error($sformatf("fault record of bank %0d reads stream %02h code %02h vline %011h, expected %02h %02h %011h",
                         bank, record.stream, record.code, record.vline, named.stream, named.code, named.vline));
       end
+
+      // The record is loaded with the oldest faulted line of the bank, so an
+      // older line that was faulted before the named one, or before the last
+      // command cleared the record, must have been taken instead.
+      foreach (live[i]) begin
+        tapir_line older;
+        older = live[i];
+        if (older.seq >= named.seq) begin
+          break;
+        end
+        if (older.bank != bank || older.generation != named.generation || !older.faulted || older.replay_due ||
+            older.replay_may || older.drop_may) begin
+          continue;
+        end
+        if (older.fault_cycle < named.fault_cycle || older.fault_cycle + RECORD_MARGIN < command_cycle[bank]) begin
+          error($sformatf("fault record of bank %0d names %s, but older %s faulted in cycle %0d, before it",
+                          bank, named.name(), older.name(), older.fault_cycle));
+        end
+      end
       return int'(named.seq);
     endfunction
 
@@ -984,6 +1009,7 @@ package tapir_ref_pkg;
       end
       command_arrivals[bank].delete();
       command_open[bank] = 0;
+      command_cycle[bank] = handshake_cycle;
     endfunction
 
     // DROPPED read after a drop's write response: every line the drop took

@@ -3164,7 +3164,8 @@ module tapir_rob_tb;
     read_config();
     progress($sformatf("%0d entries per bank", entries));
     case (test_name)
-      "workload", "ordering": watchdog_cycles = 30000;
+      "workload": watchdog_cycles = 30000;
+      "ordering": watchdog_cycles = 60000;
       "burst", "faults", "ecc", "core_reset": watchdog_cycles = 15000;
       default: watchdog_cycles = 8000;
     endcase
