@@ -452,3 +452,12 @@ records beside this file describe the runs that decided something.
      - 78 after the 10th pass
      - 
      - Eighth build of the top
+   * - bank, sixth build on the RTL of 215479c: ring of write rows, drop count register, even scan strips
+     - full sign-off (SIGNOFF FAIL: routing, mutants, record)
+     - +11.5
+     - 0
+     - +11.7
+     - 0
+     - 0 (router); 2 (sign-off's routing check)
+     - 4,125 um2 of cells (54.8% at global placement)
+     - Sixth build of the bank
