@@ -55,11 +55,21 @@ those of the changed RTL and testbench, and are recorded again with
 The routing marker is one M4 segment of ``net8242`` (from ``wire8243``
 to ``input458``) that stands 1 nm short of its spacing and end-of-line
 keep-out to a VDD shape. The detailed router had reported no violation.
-The bank ECO now routes the nets of ``flow/tapir_bank/eco_reroute.txt``
+The bank ECO can now route the nets of ``flow/tapir_bank/eco_reroute.txt``
 again from their guides, with the main route's settings, and fails on any
-marker the router leaves. Its first run spent about 10 minutes a pass:
-the router opened 364 markers around the cleared net in its first pass
-and 349 after the second.
+marker the router leaves. With ``net8242`` named, the router reported 364
+markers after its first pass and 349 after its second, and stopped in its
+third on a pin that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_match/g_entry\[21\].poison_q$_DFF_P_/D does not have access point
+
+This is the stop that the top's routed ECO met on the fifth build
+(``runs/top_eco.rst``). The file now names no net, so the ECO swaps cells
+only, and the marker stays open on this bank. A retry that clears the
+stopped pin's net and starts the route again in a new session, as the
+top's ECO does, was not run.
 
 .. list-table::
    :header-rows: 1

@@ -101,7 +101,7 @@ Closed on this build:
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the layout of the RTL of 215479c: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. The sixth bank build has setup +11.5 ps and hold +11.7 ps at sign-off, and one M4 segment of `net8242` 1 nm short of its spacing to VDD, which the detailed router did not report; the bank ECO now routes the nets of `flow/tapir_bank/eco_reroute.txt` again, and its first run had not ended when these figures were taken. The top on that bank was placed (setup +83.4 ps) and given its clock tree (setup +8.1 ps, hold +10.8 ps on the placement estimate) and was in its global route's hold repair when these figures were taken. Every other layout figure and open item below is of the RTL of eb1ddab;
+- the layout of the RTL of 215479c: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. The sixth bank build has setup +11.5 ps and hold +11.7 ps at sign-off, and one M4 segment of `net8242` 1 nm short of its spacing to VDD, which the detailed router did not report; routing that net again in the bank ECO stopped at DRT-1231 on an untouched pin, so the marker stays open on the new bank. The top on that bank was placed (setup +83.4 ps) and given its clock tree (setup +8.1 ps, hold +10.8 ps on the placement estimate) and was in its global route's hold repair when these figures were taken. Every other layout figure and open item below is of the RTL of eb1ddab;
 
 - the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. The eighth build's two tries missed (a thin M4 region adjustment that changed nothing, U16, and an M5 blockage that the router shorted); the fix now in `global_route.tcl` takes M4 out of the whole gcell row at each edge, and a trial global route moved every M4 run off those rows along the channels, but it is not yet routed;
 - the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path where the global route's repair stopped (U13); the finishing step after the global route (`hold_finish.tcl`) took the eighth build's estimate to +14.9 ps, but no route of that build finished;
