@@ -461,3 +461,12 @@ records beside this file describe the runs that decided something.
      - 0 (router); 2 (sign-off's routing check)
      - 4,125 um2 of cells (54.8% at global placement)
      - Sixth build of the bank
+   * - top, ninth build on the RTL of 215479c and the sixth bank build
+     - global route's hold repair (stopped with the work)
+     - +8.1 (clock tree estimate)
+     - 0
+     - +10.8 (clock tree estimate)
+     - 0
+     - not run
+     - 
+     - Ninth build of the top
