@@ -59,7 +59,7 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Testbench figures come from the RTL and testbench of 215479c (every bench run, seeds 1 to 12). Layout figures are of the RTL of eb1ddab. Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Testbench figures come from the RTL of 215479c: the bench runs at seeds 1 to 12 with the testbench of 215479c, and sign-off's function checks (a CI run) with the testbench of ddb05b5. Layout figures are of the RTL of eb1ddab. Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
@@ -80,8 +80,8 @@ Testbench figures come from the RTL and testbench of 215479c (every bench run, s
 | SLVT at most 35% | bank 0.7%; top 12.0%; chip 3.7% | `check_targets.py` | met |
 | channels at most 10 um | 9.952 um between columns, no cell in them | `check_targets.py` | met |
 | scan shift through every chain | bank 4 chains, top 17 chains | `make scan-shift` | met |
-| coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
-| mutants: 85% of 30, 70% of 20 in control | bank 90% and 90%; top 90% and 95% | sign-off `mutants` | met |
+| coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% (RTL of 215479c, testbench of ddb05b5) | sign-off `coverage` | met |
+| mutants: 85% of 30, 70% of 20 in control | bank 96.7% and 90%; top 90% and 95% (RTL of 215479c, testbench of ddb05b5) | sign-off `mutants` | met |
 
 ![IR drop of the bank, VDD above VSS, red at 0.5%](doc/figures/tapir_bank_ir.png)
 
