@@ -67,9 +67,20 @@ third on a pin that the ECO had not touched:
 
 This is the stop that the top's routed ECO met on the fifth build
 (``runs/top_eco.rst``). The file now names no net, so the ECO swaps cells
-only, and the marker stays open on this bank. A retry that clears the
-stopped pin's net and starts the route again in a new session, as the
-top's ECO does, was not run.
+only, and the marker stays open on this bank, in ``signoff/pending``. A
+retry that clears the stopped pin's net and starts the route again in a
+new session, as the top's ECO does, was not run.
+
+With the new tests and the ECO that swaps cells only, sign-off was run
+again with ``--record`` (``signoff run signoff/tapir_bank.toml -j 6
+--record``), which renewed the bank's figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   FAIL  routing      5 of 7 items passed
+           fail rules/Lef58EolKeepOut/M4: 1 ... VDD and net8242 at 40.504 54.285 um
+   SIGNOFF FAIL tapir_bank (not signed off): 27 passed; failed: routing
 
 .. list-table::
    :header-rows: 1

@@ -18,9 +18,8 @@ and a bank keeps one line a cycle over four banks at any latency in the stated
 range (`runs/bench_drop_and_rate.rst`). The layouts, and every layout and
 sign-off figure below, are of the RTL of eb1ddab; the layout of the new RTL is
 not finished. Its bank (the sixth bank build, `runs/bank_sixth_build.rst`) is
-routed to GDS and its sign-off failed only on one M4 routing marker, on
-mutants (since answered with tests) and on the recorded figures; the top on it
-was not routed. On that RTL both levels are routed to GDS; the top's last
+routed to GDS, and its last sign-off passed 27 checks and failed only on one
+M4 routing marker, now in `signoff/pending`; the top on it was not routed. On that RTL both levels are routed to GDS; the top's last
 finished route (the seventh build) left 11 router markers at the inner banks'
 edges, and the open items are listed below and in `signoff/pending`. An eighth
 build of the top, from the global route with the scripts of commit c46b14a, was
