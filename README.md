@@ -91,7 +91,8 @@ Closed on this build:
 - the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`;
 - the RTL of both levels at 215479c, with every testbench run passing on it at seeds 1 to 12; the testbench passed on both levels' netlists of the RTL of eb1ddab, and has not been run on netlists of the new RTL;
 - the drop of lines waiting at ingress, `DROPPED` by a drop's write response, and one line a cycle over four banks at latencies over the whole stated range (`runs/bench_drop_and_rate.rst`);
-- the bank: SIGNOFF PASS, with its IR drop at 0.42%;
+- `make sim` and `make sim-all`, which fail on a run that does not end with `BENCH PASS`, and pending rows keyed by the items they name;
+- the bank of the RTL of eb1ddab (fifth build): SIGNOFF PASS, with its IR drop at 0.42%;
 - both levels routed to GDS with no antenna violation; drc (on the merged GDS), lvs, `ir`, `clocks` and `levels` passing at the top;
 - the clock arrival of every bank within 30 ps of the top's mean at SS and FF on the flat run;
 - the IR drop of both levels, with the sum at every landing point under 2% in all eight placements;
@@ -100,8 +101,7 @@ Closed on this build:
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the layout of the RTL of 215479c: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. The sixth bank build has setup +11.5 ps and hold +11.7 ps at sign-off, and one M4 segment of `net8242` 1 nm short of its spacing to VDD, which the detailed router did not report; routing that net again in the bank ECO stopped at DRT-1231 on an untouched pin, so the marker stays open on the new bank. The top on that bank was placed (setup +83.4 ps) and given its clock tree (setup +8.1 ps, hold +10.8 ps on the placement estimate) and was in its global route's hold repair when these figures were taken. Every other layout figure and open item below is of the RTL of eb1ddab;
-
+- the layout of the RTL of 215479c: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. The sixth bank build has setup +11.5 ps and hold +11.7 ps at sign-off, and one M4 segment of `net8242` 1 nm short of its spacing to VDD, which the detailed router did not report; routing that net again in the bank ECO stopped at DRT-1231 on an untouched pin, so the marker stays open on the new bank (`signoff/pending`). The top on that bank (the ninth top build, `runs/top_ninth_build.rst`) was placed (setup +83.4 ps) and given its clock tree (setup +8.1 ps, hold +10.8 ps on the placement estimate), and its global route ended without overflow, but it was stopped in the route's hold repair. Every other layout figure and open item below is of the RTL of eb1ddab;
 - the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. The eighth build's two tries missed (a thin M4 region adjustment that changed nothing, U16, and an M5 blockage that the router shorted); the fix now in `global_route.tcl` takes M4 out of the whole gcell row at each edge, and a trial global route moved every M4 run off those rows along the channels, but it is not yet routed;
 - the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path where the global route's repair stopped (U13); the finishing step after the global route (`hold_finish.tcl`) took the eighth build's estimate to +14.9 ps, but no route of that build finished;
 - the top's signal slew, 0.347 ns at 6 pins, each the only load of an outer bank output at the region's edge, limited by the bank's output driver and by the M6 tracks over the inner bank after three top-level attempts (U15);
