@@ -105,14 +105,16 @@ export PRE_GLOBAL_ROUTE_TCL = flow/tapir_rob/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/tapir_rob/size_long_nets.tcl
 
 # The hold repair after global route takes a margin of its own over the
-# global route's estimate; global_route.tcl sets it in place of the clock
-# tree's 15 ps. With 15 ps the sixth build lost 16.6 ps and the seventh
-# 15.9 ps of hold between the estimate and the extraction on their worst
-# paths, and the seventh's repair stopped 1.7 ps short of the margin
-# (RSZ-0064), so both missed by 2 to 3 ps. 20 ps covers that loss. The
-# clock tree's own repair cannot take more: at 25 ps it ran out of buffers
-# after 14,399 (RSZ-0060), where 15 ps needs 10,235.
-export TOP_GROUTE_HOLD_MARGIN = 20
+# global route's estimate; global_route.tcl sets it. It is 15 ps, as the
+# clock tree's. At 20 ps the repair found 8,487 endpoints on the eighth
+# build and 9,456 on the ninth, against 2,047 at 15 ps on the seventh, and
+# worked through them one at a time at 60 to 85 a minute: 2 h 17 min on the
+# eighth, and the ninth's was stopped after 1 h 20 min at about half. The
+# seventh build, at 15 ps, signed off functional hold at +0.4 ps at FF and
+# missed shift-mode hold by 0.16 ps. The finishing step (hold_finish.tcl),
+# run after the long-net sizing, buffers the endpoints that the repair
+# leaves under the margin (RSZ-0064).
+export TOP_GROUTE_HOLD_MARGIN = 15
 
 # The route goes on to the detailed router with whatever overflow the
 # repair rounds leave, and the run record gives it.
