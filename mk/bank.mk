@@ -37,7 +37,8 @@ BANK_HASH_PLACE := $(call bank_hash,$(BANK_HASH_SYNTH),$(addprefix flow/tapir_ba
 BANK_HASH_CTS := $(call bank_hash,$(BANK_HASH_PLACE),flow/tapir_bank/cts_pre.tcl flow/tapir_bank/cts_post.tcl \
 	flow/common/sram_clock.tcl)
 BANK_HASH_FINAL := $(call bank_hash,$(BANK_HASH_CTS),/dev/null)
-BANK_HASH_ECO := $(call bank_hash,$(BANK_HASH_FINAL),flow/tapir_bank/eco.tcl flow/tapir_bank/eco_reroute.txt)
+BANK_HASH_ECO := $(call bank_hash,$(BANK_HASH_FINAL),flow/tapir_bank/eco.tcl \
+	flow/tapir_bank/eco_wires.tcl flow/tapir_bank/eco_reroute.txt)
 BANK_HASH_VIEWS := $(call bank_hash,$(BANK_HASH_ECO),flow/tapir_bank/abstract.tcl)
 
 BANK_SYNTH_STAMP = $(BANK_STAMPS)/synth.$(BANK_HASH_SYNTH)

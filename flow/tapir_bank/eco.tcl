@@ -59,6 +59,9 @@ report_worst_slack -max -digits 2
 report_tns -digits 2
 report_worst_slack -min -digits 2
 
+# Correct single wires
+source flow/tapir_bank/eco_wires.tcl
+
 # Route the nets of eco_reroute.txt again from their guides
 # Sign-off's routing check can find a marker that the detailed router
 # left unreported. Each named net loses its wire and is routed again, and
