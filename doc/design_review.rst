@@ -777,8 +777,12 @@ requirements and the plan, on the sixth build's tree and global route.
        out. The guides are the cause. The fix now in ``global_route.tcl``
        takes M4 out of the whole gcell row that holds each edge; a trial
        global route left no M4 guide along any channel in those rows (the
-       42 and 30 left lie in the channels' end gcells) and no overflow. It
-       is not yet routed. Open.
+       42 and 30 left lie in the channels' end gcells) and no overflow. The
+       tenth build was routed with it: the guides kept off those rows, but
+       the detailed router still dropped to the lowest M4 track outside its
+       guides, and 11 markers of the same kind were left after 50 passes.
+       A routing blockage on M4 over that track, beside the regions, is the
+       next fix. Open.
      - sign-off ``routing``; ``5_route_drc.rpt``
    * - U15
      - medium
@@ -822,5 +826,9 @@ requirements and the plan, on the sixth build's tree and global route.
        rose from 79,294 to 85,278; the path it could not repair was the
        same one at either margin.
      - Judge the margin on the eighth build's extracted hold; if the
-       finishing step alone holds it, go back to 15 ps. Open.
+       finishing step alone holds it, go back to 15 ps. The margin is back
+       at 15 ps on the tenth build: the repair found 1,682 endpoints and
+       took 22 min, the finishing step buffered 2 more, and hold stood at
+       +11.0 ps at FF on the estimate. Its route did not finish, so the
+       extracted hold is still to be seen. Open.
      - ``5_1_grt.log``; sign-off ``slack``

@@ -470,3 +470,21 @@ records beside this file describe the runs that decided something.
      - not run
      - 
      - Ninth build of the top
+   * - bank, sixth build with the wire correction of net8242 in its ECO
+     - full sign-off (SIGNOFF PASS)
+     - +11.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 4,125 um2 of cells (54.8% at global placement)
+     - Wire correction of net8242 in the bank ECO
+   * - top, tenth build: the ninth build's clock tree, hold repair at 15 ps after global route
+     - detailed route, in its 58th pass at the stop
+     - +37.1 (global route)
+     - 0
+     - +11.0 (global route)
+     - 0
+     - 11 after the 50th pass
+     - 
+     - Tenth build of the top

@@ -12,20 +12,19 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 
 ![Routed top level with the eight banks](doc/figures/tapir_rob_route.png)
 
-The block is not signed off. The RTL changed at 1b8ccd2 and 215479c: a drop now takes
-the lines that wait at ingress, `DROPPED` counts a drop by its write response,
-and a bank keeps one line a cycle over four banks at any latency in the stated
-range (`runs/bench_drop_and_rate.rst`). The layouts, and every layout and
-sign-off figure below, are of the RTL of eb1ddab; the layout of the new RTL is
-not finished. Its bank (the sixth bank build, `runs/bank_sixth_build.rst`) is
-routed to GDS, and its last sign-off passed 27 checks and failed only on one
-M4 routing marker, now in `signoff/pending`; the top on it was not routed. On that RTL both levels are routed to GDS; the top's last
-finished route (the seventh build) left 11 router markers at the inner banks'
-edges, and the open items are listed below and in `signoff/pending`. An eighth
-build of the top, from the global route with the scripts of commit c46b14a, was
-stopped in its detailed route with 78 markers at the same edges;
-`runs/top_eighth_build.rst` gives its causes, tries and global route. No figure
-below comes from it.
+The block is not signed off. The RTL changed at 1b8ccd2 and 215479c: a drop
+now takes the lines that wait at ingress, `DROPPED` counts a drop by its write
+response, and a bank keeps one line a cycle over four banks at any latency in
+the stated range (`runs/bench_drop_and_rate.rst`).
+
+The bank of that RTL is signed off: the sixth bank build, with the wire
+correction of its ECO at 1222c8a (`runs/bank_wire_eco.rst`), gives SIGNOFF
+PASS with 28 checks passed. The top of that RTL is not routed. Its tenth build
+(`runs/top_tenth_build.rst`) reached the detailed route with no overflow and
++37.1 ps setup and +11.0 ps hold on the global route's estimate, and the route
+was left with 11 markers of finding U14 and was still running when the work
+stopped. The top's layout figures below, and the flat and own checks, are
+therefore still those of the seventh top build on the RTL of eb1ddab.
 
 ## Test command
 
@@ -58,25 +57,25 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Testbench figures come from the RTL of 215479c: the bench runs at seeds 1 to 12 with the testbench of 215479c, and sign-off's function checks (a CI run) with the testbench of ddb05b5. Layout figures are of the RTL of eb1ddab. Bank figures come from the fifth build (commit 22dd118, `runs/fifth_build.rst`) with `signoff run signoff/tapir_bank.toml -j 3`: SIGNOFF PASS, 29 checks passed. Top figures come from the seventh build of the top on that bank, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Testbench figures come from the RTL of 215479c: the bench runs at seeds 1 to 12 with the testbench of 215479c, and sign-off's function checks (a CI run) with the testbench of ddb05b5. Bank figures come from the sixth bank build with its wire correction (RTL of 215479c, commit 1222c8a, `runs/bank_sixth_build.rst` and `runs/bank_wire_eco.rst`) with `signoff run signoff/tapir_bank.toml -j 3 --record`: SIGNOFF PASS, 28 checks passed. Top figures come from the seventh build of the top, on the RTL of eb1ddab and the fifth bank build, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on those seventh-build layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs, 3,000 lines each, latencies over the whole stated range, seeds 1 to 12); 971 random over eight banks at seed 1 | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 on each of the eight banks, on RTL and on both levels' netlists | bench `latency`; `check_targets.py` | met |
-| core clock 850 MHz at SS | bank +15.9 ps; top +7.1 ps; flat -5.8 ps at 4 endpoints into `u_bank6`'s register file | sign-off `slack`; `make flat-timing` | bank and top met; flat open |
-| hold at SS and FF, both modes | bank +10.1 ps at FF; top -2.6 ps at FF at 8 endpoints in both modes; flat -2.6 ps at FF at 8 (the top's own) | sign-off `slack`; `make flat-timing` | bank met; top and flat open |
+| core clock 850 MHz at SS | bank +11.5 ps; top +7.1 ps; flat -5.8 ps at 4 endpoints into `u_bank6`'s register file | sign-off `slack`; `make flat-timing` | bank and top met; flat open |
+| hold at SS and FF, both modes | bank +11.7 ps at FF; top -2.6 ps at FF at 8 endpoints in both modes; flat -2.6 ps at FF at 8 (the top's own) | sign-off `slack`; `make flat-timing` | bank met; top and flat open |
 | clock arrival across levels, 30 ps from the top's mean at SS and FF | -11.5 to +28.8 ps over both corners | `check_targets.py` on flat timing | met |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.42% VDD, 0.38% VSS; top 0.93% VDD, 0.87% VSS; both levels at each landing point 1.22% at most | sign-off `ir`; `make landing-ir` | met |
-| signal slew 0.32 ns | bank 0.271 ns; top 0.347 ns at 6 pins at SS; flat 101 pins over at SS, worst 543.3 ps at an outer bank's input buffer | sign-off `electrical`; `make flat-timing` | bank met; top and flat open |
-| clock slew at TT, 60 ps at most | bank 24.4 ps; top 52.9 ps | sign-off `clocks` | met |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.46% VDD, 0.42% VSS; top 0.93% VDD, 0.87% VSS; both levels at each landing point 1.22% at most | sign-off `ir`; `make landing-ir` | met |
+| signal slew 0.32 ns | bank 0.268 ns; top 0.347 ns at 6 pins at SS; flat 101 pins over at SS, worst 543.3 ps at an outer bank's input buffer | sign-off `electrical`; `make flat-timing` | bank met; top and flat open |
+| clock slew at TT, 60 ps at most | bank 31.6 ps; top 52.9 ps | sign-off `clocks` | met |
 | M6 over an inner bank, 75% | 74.4 to 75.8% at the worst cut, over at `u_bank2` and `u_bank4` | `5_1_m6_use` after global route | open |
 | bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | inputs up to 525.6 ps at SS | `make bank-budgets` | open |
-| partition utilization 54% | 54.9% placed, 59.6% routed (cells, taps and SRAMs over the core) | `check_targets.py` | met at placement |
-| bank cells about 24,000 | 23,180 synthesized, 27,865 placed (ENTRIES = 26) | sign-off `size` | met |
+| partition utilization 54% | 54.8% at global placement (`check_floorplan`, sixth bank build); the seventh top build's bank 54.9% placed, 59.6% routed | `make check-floorplan`; `check_targets.py` | met at placement |
+| bank cells about 24,000 | 23,460 synthesized (ENTRIES = 26) | sign-off `size` | met |
 | top's own cells (locked ceiling 94,000) | 46,539 logic cells (50,805 synthesized, 79,294 at the global route's last legalization) | sign-off `size` | met |
-| SLVT at most 35% | bank 0.7%; top 12.0%; chip 3.7% | `check_targets.py` | met |
+| SLVT at most 35% | bank 0.7%, top 12.0% and chip 3.7% on the seventh top build and its bank | `check_targets.py` | met |
 | channels at most 10 um | 9.952 um between columns, no cell in them | `check_targets.py` | met |
 | scan shift through every chain | bank 4 chains, top 17 chains | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% (RTL of 215479c, testbench of ddb05b5) | sign-off `coverage` | met |
@@ -86,13 +85,16 @@ Testbench figures come from the RTL of 215479c: the bench runs at seeds 1 to 12 
 
 ## Closed and open
 
-Closed on this build:
+Closed:
 
 - the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`;
 - the RTL of both levels at 215479c, with every testbench run passing on it at seeds 1 to 12; the testbench passed on both levels' netlists of the RTL of eb1ddab, and has not been run on netlists of the new RTL;
 - the drop of lines waiting at ingress, `DROPPED` by a drop's write response, and one line a cycle over four banks at latencies over the whole stated range (`runs/bench_drop_and_rate.rst`);
 - `make sim` and `make sim-all`, which fail on a run that does not end with `BENCH PASS`, and pending rows keyed by the items they name;
-- the bank of the RTL of eb1ddab (fifth build): SIGNOFF PASS, with its IR drop at 0.42%;
+- the bank of the RTL of 215479c (sixth bank build with its wire correction, 1222c8a): SIGNOFF PASS, with setup +11.5 ps, hold +11.7 ps and IR drop at 0.46%. Its one routing marker, an M4 end 1 nm short of its spacing to a VDD via landing that the router had not reported, is removed by a scripted wire edit in the bank ECO (`flow/tapir_bank/eco_wires.tcl`);
+
+Closed on the layouts of the RTL of eb1ddab (the seventh top build on the fifth bank build):
+
 - both levels routed to GDS with no antenna violation; drc (on the merged GDS), lvs, `ir`, `clocks` and `levels` passing at the top;
 - the clock arrival of every bank within 30 ps of the top's mean at SS and FF on the flat run;
 - the IR drop of both levels, with the sum at every landing point under 2% in all eight placements;
@@ -101,15 +103,15 @@ Closed on this build:
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the layout of the RTL of 215479c: both levels must be built, signed off and checked again (`make signoff`), with the bank's `drop_done` pin now the five pins of `drop_count`. The sixth bank build has setup +11.5 ps and hold +11.7 ps at sign-off, and one M4 segment of `net8242` 1 nm short of its spacing to VDD, which the detailed router did not report; routing that net again in the bank ECO stopped at DRT-1231 on an untouched pin, so the marker stays open on the new bank (`signoff/pending`). The top on that bank (the ninth top build, `runs/top_ninth_build.rst`) was placed (setup +83.4 ps) and given its clock tree (setup +8.1 ps, hold +10.8 ps on the placement estimate), and its global route ended without overflow, but it was stopped in the route's hold repair. Every other layout figure and open item below is of the RTL of eb1ddab;
-- the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. The eighth build's two tries missed (a thin M4 region adjustment that changed nothing, U16, and an M5 blockage that the router shorted); the fix now in `global_route.tcl` takes M4 out of the whole gcell row at each edge, and a trial global route moved every M4 run off those rows along the channels, but it is not yet routed;
+- the top of the RTL of 215479c: its tenth build (`runs/top_tenth_build.rst`) was placed (setup +83.4 ps), given its clock tree, and globally routed with no overflow and a hold repair at 15 ps (+37.1 ps setup and +11.0 ps hold at FF on the estimate), but its detailed route was still running when the work stopped, with 11 markers of finding U14 left. It was placed on the bank's views from before the wire correction, which differ from the signed-off views by 0.030 ps at most in 28 input constraints a corner. The top must be routed, signed off and checked again (`make signoff`) on the signed-off bank. Every other top figure and open item below is of the RTL of eb1ddab;
+- the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. Three fixes missed: a thin M4 region adjustment that changed nothing (U16) and an M5 blockage that the router shorted, both on the eighth build, and M4 regions over the whole gcell row at each edge on the tenth, which kept the guides off that row while the detailed router still dropped to the lowest track outside its guides (11 markers of the same kind after 50 passes);
 - the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path where the global route's repair stopped (U13); the finishing step after the global route (`hold_finish.tcl`) took the eighth build's estimate to +14.9 ps, but no route of that build finished;
 - the top's signal slew, 0.347 ns at 6 pins, each the only load of an outer bank output at the region's edge, limited by the bank's output driver and by the M6 tracks over the inner bank after three top-level attempts (U15);
-- the global route's 20 ps hold margin, which cost 2 h of repair and about 6,000 cells on the eighth build for the same stopped path (U17);
+- the global route's hold margin, back at 15 ps, where the repair took 22 min for 1,682 endpoints on the tenth build against over two hours at 20 ps; whether the finishing step holds hold after extraction waits for that build's route (U17);
 - flat setup at SS (-5.8 ps at 4 endpoints into `u_bank6`'s register file), flat hold (-2.6 ps, the top's own) and flat slew (101 pins at SS, 81 at FF);
 - the bank's port budgets, which no placement holds at its inputs (T6 to T8);
 - M6 over the inner banks at 75.3% and 75.8% against the plan's 75% (U2);
-- the routed ECO (`make top-eco`), which is not part of `make top` and was not run on the sixth or seventh build; on the fifth its route stopped three times with DRT-1231 (`runs/top_eco.rst`);
+- the routed ECO (`make top-eco`), which is not part of `make top` or CI and was not run on the sixth, seventh or tenth build; its scripts are those of e4c9b8e, run on the fifth build, where its route stopped three times with DRT-1231 (`runs/top_eco.rst`);
 - the edge at the bank outputs (review finding T11) and the other open review findings (U1, U3, U4, U6 to U9, U11 in `doc/design_review.rst`);
 - release 1.0, which waits for these.
 
