@@ -113,7 +113,14 @@ sign-off, ``signoff run signoff/tapir_bank.toml -j 3 --record``::
 The recorded figures are those of the sixth build (setup +11.459 ps,
 hold +11.657 ps), so ``runs/signoff.csv`` is unchanged. A comment of
 ``eco.tcl`` was reworded after this run, which redid the ECO stage: its
-database and the three views came out byte for byte the same.
+database and the three views came out byte for byte the same, and only
+the GDS's date changed. Sign-off was run again on that build at commit
+78ce2d0, ``signoff run signoff/tapir_bank.toml -j 2 --record``, with the
+same result::
+
+   PASS  routing      6 of 6 items passed, 1135 s
+   PASS  drc          3 of 3 items passed, 2247 s
+   SIGNOFF PASS tapir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Not run
 -------

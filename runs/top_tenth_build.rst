@@ -95,3 +95,8 @@ the GDS, sign-off, flat timing and the own checks were not run on this
 build. The bank's wire correction was made after this build's placement,
 so this top was placed on the views before it, which differ from the
 signed-off views by 0.030 ps at most (``runs/bank_wire_eco.rst``).
+
+Once this route was stopped, ``make top THREADS=12`` was started again on
+the signed-off bank's views. It redid the placement (setup +48.8 ps and
+hold +2.2 ps on the placement estimate, against +83.4 ps on the ninth
+build's) and was in its clock tree when the work stopped.

@@ -57,7 +57,7 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 ## Targets
 
-Testbench figures come from the RTL of 215479c: the bench runs at seeds 1 to 12 with the testbench of 215479c, and sign-off's function checks (a CI run) with the testbench of ddb05b5. Bank figures come from the sixth bank build with its wire correction (RTL of 215479c, commit 1222c8a, `runs/bank_sixth_build.rst` and `runs/bank_wire_eco.rst`) with `signoff run signoff/tapir_bank.toml -j 3 --record`: SIGNOFF PASS, 28 checks passed. Top figures come from the seventh build of the top, on the RTL of eb1ddab and the fifth bank build, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on those seventh-build layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
+Testbench figures come from the RTL of 215479c: the bench runs at seeds 1 to 12 with the testbench of 215479c, and sign-off's function checks (a CI run) with the testbench of ddb05b5. Bank figures come from the sixth bank build with its wire correction (RTL of 215479c, commit 1222c8a, `runs/bank_sixth_build.rst` and `runs/bank_wire_eco.rst`) with `signoff run signoff/tapir_bank.toml -j 2 --record` at commit 78ce2d0: SIGNOFF PASS, 28 checks passed. Top figures come from the seventh build of the top, on the RTL of eb1ddab and the fifth bank build, made with the flow scripts of commit 59ce575 from the clock tree on (`runs/top_seventh_build.rst`), with `signoff run signoff/tapir_rob.toml -j 10 --record`: SIGNOFF FAIL, 26 checks passed, `routing` failed, `slack` and `electrical` open. Flat timing, clock arrival, budgets, landing-point drop, scan shift and the netlist four-state run come from `make checks` and `make landing-ir` on those seventh-build layouts. Figures on SRAM paths rest on the kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
