@@ -829,6 +829,6 @@ requirements and the plan, on the sixth build's tree and global route.
        finishing step alone holds it, go back to 15 ps. The margin is back
        at 15 ps on the tenth build: the repair found 1,682 endpoints and
        took 22 min, the finishing step buffered 2 more, and hold stood at
-       +11.0 ps at FF on the estimate. Its route did not finish, so the
-       extracted hold is still to be seen. Open.
+       +11.0 ps at FF on the estimate. Its route was stopped before the
+       end, so the extracted hold is still to be seen. Open.
      - ``5_1_grt.log``; sign-off ``slack``

@@ -480,7 +480,7 @@ records beside this file describe the runs that decided something.
      - 4,125 um2 of cells (54.8% at global placement)
      - Wire correction of net8242 in the bank ECO
    * - top, tenth build: the ninth build's clock tree, hold repair at 15 ps after global route
-     - detailed route, in its 58th pass at the stop
+     - detailed route, stopped in its 58th pass
      - +37.1 (global route)
      - 0
      - +11.0 (global route)

@@ -59,9 +59,11 @@ not bind the detailed router: it still drops to the lowest M4 track, at
 y 80.268 um, outside the guide. The regions were the third fix of U14
 after the eighth build's two, and none removed the markers.
 
-The route then spent its 58th pass, from 21:09, on one thread, and was
-still in that pass at 22:00, so the route did not finish in the session
-and there is no routed database, extraction or sign-off of this build.
+The route then spent its 58th pass, from 21:09, on one thread. It was
+stopped 47 minutes into that pass, because by then the bank's wire
+correction had been signed off, and a top placed on the views from before
+it would not be the top to sign off. There is no routed database,
+extraction or sign-off of this build.
 
 .. list-table::
    :header-rows: 1

@@ -21,9 +21,9 @@ The bank of that RTL is signed off: the sixth bank build, with the wire
 correction of its ECO at 1222c8a (`runs/bank_wire_eco.rst`), gives SIGNOFF
 PASS with 28 checks passed. The top of that RTL is not routed. Its tenth build
 (`runs/top_tenth_build.rst`) reached the detailed route with no overflow and
-+37.1 ps setup and +11.0 ps hold on the global route's estimate, and the route
-was left with 11 markers of finding U14 and was still running when the work
-stopped. The top's layout figures below, and the flat and own checks, are
++37.1 ps setup and +11.0 ps hold on the global route's estimate. Its
+detailed route was stopped in its 58th pass with 11 markers of finding U14,
+since it was placed on the bank's views from before the wire correction. The top's layout figures below, and the flat and own checks, are
 therefore still those of the seventh top build on the RTL of eb1ddab.
 
 ## Test command
@@ -103,11 +103,11 @@ Closed on the layouts of the RTL of eb1ddab (the seventh top build on the fifth 
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the top of the RTL of 215479c: its tenth build (`runs/top_tenth_build.rst`) was placed (setup +83.4 ps), given its clock tree, and globally routed with no overflow and a hold repair at 15 ps (+37.1 ps setup and +11.0 ps hold at FF on the estimate), but its detailed route was still running when the work stopped, with 11 markers of finding U14 left. It was placed on the bank's views from before the wire correction, which differ from the signed-off views by 0.030 ps at most in 28 input constraints a corner. The top must be routed, signed off and checked again (`make signoff`) on the signed-off bank. Every other top figure and open item below is of the RTL of eb1ddab;
+- the top of the RTL of 215479c: its tenth build (`runs/top_tenth_build.rst`) was placed (setup +83.4 ps), given its clock tree, and globally routed with no overflow and a hold repair at 15 ps (+37.1 ps setup and +11.0 ps hold at FF on the estimate), but its detailed route was stopped in its 58th pass with 11 markers of finding U14 left. It was placed on the bank's views from before the wire correction, which differ from the signed-off views by 0.030 ps at most in 28 input constraints a corner. The top must be routed, signed off and checked again (`make signoff`) on the signed-off bank. Every other top figure and open item below is of the RTL of eb1ddab;
 - the top's routing: 11 router markers on the seventh build, each a via from M4 to M5 on the row channel's lowest M4 track, 0.061 um from a south inner bank's obstruction (review finding U14); drc on the merged GDS passes. Three fixes missed: a thin M4 region adjustment that changed nothing (U16) and an M5 blockage that the router shorted, both on the eighth build, and M4 regions over the whole gcell row at each edge on the tenth, which kept the guides off that row while the detailed router still dropped to the lowest track outside its guides (11 markers of the same kind after 50 passes);
 - the top's hold, -2.6 ps at FF at 8 endpoints, on a scan path where the global route's repair stopped (U13); the finishing step after the global route (`hold_finish.tcl`) took the eighth build's estimate to +14.9 ps, but no route of that build finished;
 - the top's signal slew, 0.347 ns at 6 pins, each the only load of an outer bank output at the region's edge, limited by the bank's output driver and by the M6 tracks over the inner bank after three top-level attempts (U15);
-- the global route's hold margin, back at 15 ps, where the repair took 22 min for 1,682 endpoints on the tenth build against over two hours at 20 ps; whether the finishing step holds hold after extraction waits for that build's route (U17);
+- the global route's hold margin, back at 15 ps, where the repair took 22 min for 1,682 endpoints on the tenth build against over two hours at 20 ps; whether the finishing step holds hold after extraction waits for a routed top (U17);
 - flat setup at SS (-5.8 ps at 4 endpoints into `u_bank6`'s register file), flat hold (-2.6 ps, the top's own) and flat slew (101 pins at SS, 81 at FF);
 - the bank's port budgets, which no placement holds at its inputs (T6 to T8);
 - M6 over the inner banks at 75.3% and 75.8% against the plan's 75% (U2);
