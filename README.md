@@ -23,8 +23,9 @@ PASS with 28 checks passed. The top of that RTL is not routed. Its tenth build
 (`runs/top_tenth_build.rst`) reached the detailed route with no overflow and
 +37.1 ps setup and +11.0 ps hold on the global route's estimate. Its
 detailed route was stopped in its 58th pass with 11 markers of finding U14,
-since it was placed on the bank's views from before the wire correction. The top's layout figures below, and the flat and own checks, are
-therefore still those of the seventh top build on the RTL of eb1ddab.
+since it was placed on the bank's views from before the wire correction.
+The top's layout figures below, its picture above, and the flat and own
+checks are still those of the seventh top build on the RTL of eb1ddab.
 
 ## Test command
 
