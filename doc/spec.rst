@@ -86,9 +86,9 @@ allocates in that cycle reaches the bank before the drop. A line of the
 stream taken from the link after the marks is allocated as usual. If it is
 allocated in the cycle of the drop, it waits until the dropped lines have
 been freed. The bank reports the number of lines that the drop marks two
-cycles after the command, and the top counts each line that it discards,
-so ``DROPPED`` holds every discarded line before the command's write
-response.
+cycles after the command, and the top counts the lines that it marks in the
+cycle it marks them, so ``DROPPED`` holds every discarded line before the
+command's write response.
 
 ECC and poison
 ~~~~~~~~~~~~~~

@@ -34,7 +34,7 @@ module tapir_csr
   input  logic [1:0] words_corrected,
   input  logic [1:0] words_poisoned,
   input  logic b_error,
-  input  logic line_discarded,
+  input  logic [1:0] lines_discarded,
   input  logic [BANKS-1:0][DROP_COUNT_BITS-1:0] drop_count,
 
   // bank state
@@ -85,12 +85,12 @@ module tapir_csr
   logic [31:0] b_errors_q;
   logic [31:0] dropped_q;
   logic [BANKS-1:0][DROP_COUNT_BITS-1:0] drop_count_q;
-  logic discarded_q;
+  logic [1:0] discarded_q;
   logic [31:0] drop_total;
 
   // add the lines that the banks and the ingress discard
   always_comb begin
-    drop_total = {31'b0, discarded_q};
+    drop_total = {30'b0, discarded_q};
     for (int bank = 0; bank < BANKS; bank++) begin
       drop_total = drop_total + 32'(drop_count_q[bank]);
     end
@@ -99,7 +99,7 @@ module tapir_csr
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       drop_count_q <= '0;
-      discarded_q <= 1'b0;
+      discarded_q <= '0;
       lines_in_q <= '0;
       lines_out_q <= '0;
       ecc_corrected_q <= '0;
@@ -108,7 +108,7 @@ module tapir_csr
       dropped_q <= '0;
     end else begin
       drop_count_q <= drop_count;
-      discarded_q <= line_discarded;
+      discarded_q <= lines_discarded;
       lines_in_q <= lines_in_q + {31'b0, line_accepted};
       lines_out_q <= lines_out_q + {31'b0, line_sent};
       ecc_corrected_q <= ecc_corrected_q + {30'b0, words_corrected};

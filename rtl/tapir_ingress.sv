@@ -47,7 +47,7 @@ module tapir_ingress
   output logic [BANKS-1:0][WORD_BITS-1:0] wdata,
 
   output logic line_accepted,
-  output logic line_discarded
+  output logic [1:0] lines_discarded
 );
 
   localparam int HEADER_BITS = HDR_POISON + 1;
@@ -106,6 +106,8 @@ module tapir_ingress
   logic head_pop;
   logic head_mark;
   logic skid_mark;
+  logic head_marked_now;
+  logic skid_marked_now;
   logic head_take;
   logic head_load;
   logic skid_load;
@@ -215,7 +217,6 @@ module tapir_ingress
   assign alloc_load = allocate ? head_onehot_q : '0;
   assign head_drop = head_valid_q && head_discard_q;
   assign head_pop = allocate || head_drop;
-  assign line_discarded = head_drop;
 
   // skid pair control
   assign head_take = !head_valid_q || head_pop;
@@ -245,6 +246,13 @@ module tapir_ingress
   // drop does, so the bank drops it, and a marked line is never allocated.
   assign head_mark = head_discard_q || (drop_notice && head_valid_q && (head_stream == drop_stream));
   assign skid_mark = skid_discard_q || (drop_notice && skid_valid_q && (skid_header_q[HDR_STREAM_LSB +: STREAM_BITS] == drop_stream));
+
+  // Count a line when it is marked, not when it leaves the head. A marked
+  // line in the skid register waits behind the head line, which can wait
+  // for a free entry of its own bank without bound.
+  assign head_marked_now = head_mark && !head_discard_q && !allocate;
+  assign skid_marked_now = skid_mark && !skid_discard_q;
+  assign lines_discarded = {head_marked_now && skid_marked_now, head_marked_now ^ skid_marked_now};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -195,7 +195,7 @@ module tapir_rob
 
   // counter events
   logic line_accepted;
-  logic line_discarded;
+  logic [1:0] lines_discarded;
   logic line_sent;
   logic [1:0] words_corrected;
   logic [1:0] words_poisoned;
@@ -234,7 +234,7 @@ module tapir_rob
     .wdata_word      (wdata_word),
     .wdata           (wdata),
     .line_accepted   (line_accepted),
-    .line_discarded  (line_discarded)
+    .lines_discarded (lines_discarded)
   );
 
   // translation arbiter and response router
@@ -360,7 +360,7 @@ module tapir_rob
     .csr_rresp       (csr_rresp),
     .csr_irq         (csr_irq),
     .line_accepted   (line_accepted),
-    .line_discarded  (line_discarded),
+    .lines_discarded (lines_discarded),
     .line_sent       (line_sent),
     .words_corrected (words_corrected),
     .words_poisoned  (words_poisoned),
