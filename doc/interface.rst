@@ -108,10 +108,11 @@ there are no byte enables.
 Translation
 -----------
 
-The block sends one translation request for every line, and one more for every
-replay after a release. Requests use a valid/ready handshake. Once
-``xlat_req_valid`` is high, it stays high with the same request until
-``xlat_req_ready`` is high, unless a core reset lowers it. Responses have no
+The block sends one translation request for every line, except a line that a
+drop discards at ingress, and one more for every replay after a release.
+Requests use a valid/ready handshake. Once ``xlat_req_valid`` is high, it stays
+high with the same request until ``xlat_req_ready`` is high, unless a core
+reset lowers it. Responses have no
 handshake and must be taken in the cycle they are valid. Each response
 carries the tag of its request and may return in any order.
 
@@ -550,7 +551,9 @@ A register-domain reset alone makes the AXI4-Lite slave idle, clears
 held streams, the fault records and the counters as they are. An access
 presented in the first cycle after the register-domain reset ends is accepted.
 A ``COMMAND`` write accepted before ``rst_csr_n`` falls takes effect, and one
-accepted after it may or may not.
+accepted after it may or may not. An ``INJECT`` accepted before ``rst_csr_n``
+falls can arm its bank until the reset takes effect, so a line that the bank
+writes in that time can take the error.
 
 The power-on reset, both resets low together, also clears the epoch and its
 counts.
