@@ -120,6 +120,12 @@ export TOP_GROUTE_HOLD_MARGIN = 15
 # repair rounds leave, and the run record gives it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# The detailed route ends after 40 passes. On the tenth build it stood at
+# 15 markers from its 21st pass to its 45th and at 11 from then on, all of
+# one cause that more passes do not clear, while three of its passes after
+# the 43rd ran on one thread for 14, 22 and over 47 minutes.
+export DETAILED_ROUTE_END_ITERATION = 40
+
 # Final
 # The report extracts parasitics and writes the SPEF. The GDS holds the
 # bank's own layout, from the bank flow, in each of the eight copies. The

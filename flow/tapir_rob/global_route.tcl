@@ -118,8 +118,8 @@ foreach {west east} {u_bank0 u_bank2 u_bank4 u_bank6} {
 # ends, so that no via or line end of a cell beside it is touched. The
 # blockages live in the database; a second reading of this file, by the
 # long-net step, finds them there and adds none.
-proc tapir_block_low_layers {block name x0 y0 x1 y1} {
-  foreach layer_name {M2 M3} {
+proc tapir_block_layers {block layer_names name x0 y0 x1 y1} {
+  foreach layer_name $layer_names {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set found 0
     foreach obstruction [$block getObstructions] {
@@ -133,20 +133,21 @@ proc tapir_block_low_layers {block name x0 y0 x1 y1} {
       odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
     }
   }
-  puts [format "global_route: M2 and M3 blocked over %s, x %.3f to %.3f um, y %.3f to %.3f um" $name \
+  puts [format "global_route: %s blocked over %s, x %.3f to %.3f um, y %.3f to %.3f um" \
+    [join $layer_names " and "] $name \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
 }
 set end_gap [ord::microns_to_dbu 1.0]
 foreach {south north} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7} {
   set south_box [[$block findInst $south] getBBox]
   set north_box [[$block findInst $north] getBBox]
-  tapir_block_low_layers $block "the row channel of $south and $north" [expr {[$south_box xMin] + $end_gap}] \
+  tapir_block_layers $block {M2 M3} "the row channel of $south and $north" [expr {[$south_box xMin] + $end_gap}] \
     [$south_box yMax] [expr {[$south_box xMax] - $end_gap}] [$north_box yMin]
 }
 foreach {west east} {u_bank0 u_bank2 u_bank4 u_bank6} {
   set west_box [[$block findInst $west] getBBox]
   set east_box [[$block findInst $east] getBBox]
-  tapir_block_low_layers $block "the channel between $west and $east" [$west_box xMax] [$die yMin] \
+  tapir_block_layers $block {M2 M3} "the channel between $west and $east" [$west_box xMax] [$die yMin] \
     [$east_box xMin] [$die yMax]
 }
 
@@ -195,4 +196,33 @@ foreach {south north} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u
     [$south_box xMax] [expr {[$south_box yMax] + $gcell}]
   tapir_m4_edge_off "the edge of $north in its row channel" [$north_box xMin] [expr {[$north_box yMin] - $gcell}] \
     [$north_box xMax] [expr {[$north_box yMin] + $gcell}]
+}
+
+# Block the lowest M4 track of each row channel for the detailed router
+# The regions above keep the guides off the gcell row that holds a south
+# bank's north edge, but on the tenth build the detailed router still left
+# its guides for the channel's lowest M4 track and ended on the same 11 M5
+# markers. A via up from that track keeps 0.061 um from the bank's wide M5
+# obstruction, where 0.072 um is needed. The blockage is exactly one wire
+# wide on that track, so the next track keeps the narrow 0.024 um spacing
+# to it, and its vias keep 0.109 um from the bank.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_half [expr {[$m4 getWidth] / 2}]
+set wide_spacing [ord::microns_to_dbu 0.072]
+set m4_tracks [[$block findTrackGrid $m4] getGridY]
+foreach south {u_bank0 u_bank2 u_bank4 u_bank6} {
+  set south_box [[$block findInst $south] getBBox]
+  set lowest ""
+  foreach track $m4_tracks {
+    if {$track - $m4_half >= [$south_box yMax] + $wide_spacing} {
+      set lowest $track
+      break
+    }
+  }
+  if {$lowest eq ""} {
+    error "global_route: no M4 track above $south"
+  }
+  tapir_block_layers $block {M4} "the lowest M4 track of the row channel of $south" \
+    [expr {[$south_box xMin] + $end_gap}] [expr {$lowest - $m4_half}] \
+    [expr {[$south_box xMax] - $end_gap}] [expr {$lowest + $m4_half}]
 }
