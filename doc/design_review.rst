@@ -640,7 +640,8 @@ requirements and the plan, on the sixth build's tree and global route.
        wide rule on the long nets, has about four tracks left. On the
        seventh build's global route it is over: 75.3% at ``u_bank2`` and
        75.8% at ``u_bank4``, once M2 and M3 were blocked in the 0.6 um
-       strips beside the banks' edges.
+       strips beside the banks' edges. On the eleventh build's it is 75.3 to 75.9% over
+       the four inner banks.
      - Move part of each outer bus into the inner row channel on M4, as the
        plan allows, before anything else crosses the inner banks. Open.
      - ``5_1_m6_use`` of the global route
@@ -749,13 +750,15 @@ requirements and the plan, on the sixth build's tree and global route.
        On the seventh build's global route the stopped path stood at
        -1.5 ps with three BUFx2 in front of its scan input and 999.6 ps of
        setup slack; the extraction took it only 1.1 ps further.
-     - The global route's repair takes 20 ps (``TOP_GROUTE_HOLD_MARGIN``),
-       and ``hold_finish.tcl`` puts BUFx2 cells in series in front of each
+     - ``hold_finish.tcl`` puts BUFx2 cells in series in front of each
        endpoint the repair left short, where its last net drives it alone
-       and its setup has room. In the design since the eighth build, whose
-       global route it took from -1.5 to +14.9 ps at FF on the estimate; no
-       route of that build finished, so it is not judged on an extraction.
-       A clock wire estimate fitted to the routed tree is not made. Open.
+       and its setup has room. On the eleventh build, with the repair at 15
+       ps (``TOP_GROUTE_HOLD_MARGIN``), functional hold passes at every
+       corner in sign-off, and shift-mode hold misses by 1.6 ps at FF at 2
+       endpoints, from ``scan_in[5]`` to ``u_bank2/scan_in[2]``, behind one
+       hold buffer. One more delay cell there, by the routed ECO, is not
+       made. A clock wire estimate fitted to the routed tree is not made.
+       Open.
      - sign-off ``slack`` (hold at FF)
    * - U14
      - high
@@ -781,16 +784,20 @@ requirements and the plan, on the sixth build's tree and global route.
        tenth build was routed with it: the guides kept off those rows, but
        the detailed router still dropped to the lowest M4 track outside its
        guides, and 11 markers of the same kind were left after 50 passes.
-       A routing blockage on M4 over that track, beside the regions, is the
-       next fix. Open.
+       ``global_route.tcl`` now also puts a routing blockage one M4 wire
+       wide over that track in each row channel (y 80.256 to 80.280 um).
+       The eleventh build's detailed route ended with 0 markers after 10
+       passes (``runs/top_eleventh_build.rst``), and sign-off's
+       ``routing`` finds nothing under the row. Closed.
      - sign-off ``routing``; ``5_route_drc.rpt``
    * - U15
      - medium
      - An outer bank output whose only load already stands at the region's
        edge, at the pin's height, gets no repeater, rightly, but the bank's
        output driver then carries the 144 um across the inner bank alone.
-       Six such pins (``BUFx3`` and ``BUFx5`` loads) are over 0.32 ns in the
-       seventh build's sign-off, up to 0.347 ns. Their routed wires leave
+       Six such pins (``BUFx3`` and ``BUFx5`` loads) were over 0.32 ns in the
+       seventh build's sign-off, up to 0.347 ns, and six on the eleventh,
+       up to 0.384 ns (``cw_data[1897]`` from ``u_bank7``). Their routed wires leave
        the pin's height for the row channel: ``xreq_line[295]`` from
        ``u_bank7`` runs 158 um of M4 along the channel and 49.5 um of M5
        down to it and back, where M6 over the inner bank is full at that
@@ -830,5 +837,8 @@ requirements and the plan, on the sixth build's tree and global route.
        at 15 ps on the tenth build: the repair found 1,682 endpoints and
        took 22 min, the finishing step buffered 2 more, and hold stood at
        +11.0 ps at FF on the estimate. Its route was stopped before the
-       end, so the extracted hold is still to be seen. Open.
+       end. On the eleventh build the repair found 1,075 endpoints and took
+       16 min, and the extracted functional hold passes at every corner in
+       sign-off (+2.9 ps at FF in the flow's extraction), so the margin
+       stays at 15 ps. Closed.
      - ``5_1_grt.log``; sign-off ``slack``

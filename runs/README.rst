@@ -488,3 +488,12 @@ records beside this file describe the runs that decided something.
      - 11 after the 50th pass
      - 
      - Tenth build of the top
+   * - top, eleventh build on the RTL of 195b18f and the signed-off sixth bank build: M4 blockage over the row channels' lowest track, route ended after 40 passes
+     - full sign-off (SIGNOFF FAIL: clocks, and routing on a stale row; slack and electrical open)
+     - +13.8
+     - 0
+     - -1.6 (shift mode at FF; functional met)
+     - 0
+     - 0 after the 10th pass
+     - 11,651 um2 of cells
+     - Eleventh build of the top

@@ -22,17 +22,17 @@ tapir_rob,bench_burst_pairs_lines_per_kcycle,1000
 tapir_rob,bench_burst_quads_lines_per_kcycle,799
 tapir_rob,bench_commit_latency_cycles,6
 tapir_rob,bench_lines_per_kcycle,1000
-tapir_rob,bench_random_lines_per_kcycle,949
-tapir_rob,cell_area_um2,11591.4
+tapir_rob,bench_random_lines_per_kcycle,971
+tapir_rob,cell_area_um2,11651.3
 tapir_rob,core_area_um2,144670
 tapir_rob,die_area_um2,144670
 tapir_rob,excepted_endpoints,24
 tapir_rob,exceptions,5
-tapir_rob,hold_slack_ns,-0.002649
+tapir_rob,hold_slack_ns,-0.001618
 tapir_rob,max_delays_ns,1.176
 tapir_rob,period_ns,1.176
-tapir_rob,power_mw,222.727
-tapir_rob,setup_slack_ns,0.007074
-tapir_rob,synth_cells,50805
-tapir_rob,timed_endpoints,67019
-tapir_rob,wire_length_um,2.46739e+06
+tapir_rob,power_mw,222.936
+tapir_rob,setup_slack_ns,0.013803
+tapir_rob,synth_cells,51467
+tapir_rob,timed_endpoints,67263
+tapir_rob,wire_length_um,2.32918e+06
