@@ -384,7 +384,7 @@ functional clocks, with each bank counted at the 22.64 mW of its own run,
 and the current follows from it at 0.7 V. The IR figures of each level are
 sign-off's static analysis with ideal supplies at every bump, and the sum at
 the landing points is that of ``make landing-ir`` on the same layouts. Each
-bank takes both supplies on six M6 landing rows of two 0.416 um wires, with
+bank takes both supplies on six M6 landing rows of two 0.288 um wires, with
 M5 straps of both supplies over every SRAM and two more pairs along its pin
 edge, and the top's M7 and M8 carry a strap of each supply every 3.6 um and
 5 um (:doc:`spec`, Power grid). Both levels are within their share of the

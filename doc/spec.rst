@@ -624,6 +624,14 @@ therefore sizes every output buffer itself before the placement repair
 100 ps at 92 fF on the placement estimate, which leaves the wire's own
 share the whole of the far end's margin.
 
+Every port buffer of the bank, the input's only load and the output's
+driver, stands at its pin (``flow/tapir_bank/port_cells.tcl``, before the
+placement repair), so that the top's net ends at the pin and an output's
+driver has no wire of its own inside the bank before it. The bank's input
+pins then load the top's wires with 1 to 3 fF. After detailed placement the
+bank recovers area on paths with more than the flow's 20 ps setup margin,
+and the port buffers keep their sizes.
+
 The top sizes its own drivers of these wires after global route
 (``flow/tapir_rob/size_long_nets.tcl``). Every net that crosses an inner
 bank, or reaches a bank pin from farther than a bank's width, must meet
@@ -670,7 +678,7 @@ Top grid
      - 4.32 um
      - top region
    * - M6
-     - landing rows, two 0.416 um wires
+     - landing rows, two 0.288 um wires
      - six rows a bank
      - over each bank
    * - M5
@@ -695,8 +703,8 @@ The outer banks' buses fill M6 over the inner banks, so the top reaches
 each bank's M5 pins through six narrow M6 landing rows. The rows lie at
 10.092, 24.092, 35.892, 44.292, 56.092 and 70.092 um from the bank's south
 edge, in the bank's own frame. Each row holds a VSS wire and a VDD wire,
-0.416 um wide and 0.096 um apart, with VSS centred 0.256 um below the row's
-height and VDD 0.256 um above it. The rows land on the bank's M5 pins with
+0.288 um wide and 0.096 um apart, with VSS centred 0.192 um below the row's
+height and VDD 0.192 um above it. The rows land on the bank's M5 pins with
 V5 vias and on every M7 strap of their supply with V6 arrays.
 
 The heights are symmetric about the bank's long axis (40.092 um), and the
@@ -719,9 +727,10 @@ The bank's grid ends at M5, and its M5 straps are the bank's power pins:
 - one more full-height pair beside each macro halo, at x 40.26 and
   88.86 um, where the regular pitch would leave the cells along the halo up
   to 5 um from a strap;
-- two more pairs along the pin edge, at x 122.88 and 128.28 um, where the
-  output drivers stand, so that no cell there is more than about 1.4 um of
-  follow-pin rail from a strap;
+- three more pairs along the pin edge, at x 122.88, 126.66 and 128.28 um,
+  where the port buffers stand, so that no cell there is more than about
+  1.4 um of follow-pin rail from a strap, and the corner below the lowest
+  landing row has a strap over it;
 - over each SRAM, M5 pairs every 0.54 um on the same grid over the macro's
   full height, with a V4 via at every M4 power bar of the macro.
 
@@ -771,7 +780,13 @@ The flow's tree builder builds the top's tree, and
 ``flow/tapir_rob/clock_balance.tcl`` then balances it. The registers below
 each clock gate, and those on each leaf net of the plain tree, form a group.
 Early groups are delayed by BUFx4 cells at their roots until every group is
-within 10 ps of the latest one at SS. ``clk_csr`` has a small tree of its
+within 10 ps of the latest one at SS. A group's delay buffer stands at the
+middle of its registers, and a group whose farthest register lies more than
+20 um from that middle gets a BUFx12, so that every register's clock edge
+stays within the 60 ps limit at TT. Before the balance, every clock net
+whose sinks lie more than 70 um from its driver gets a BUFx12 halfway to
+them, so that no wire of the tree runs much over 35 um to a sink and the
+balance works on wires that the placement estimate predicts. ``clk_csr`` has a small tree of its
 own, which is delayed at its root by BUFx4 cells until its registers' mean
 arrival matches that of the ``clk`` registers at SS. Inside a bank the SRAM
 clock pins hang on the register tree.
@@ -792,8 +807,9 @@ pin. An outer bank's pin lies about 140 um from the top region, across the
 inner bank, where no buffer can stand. It is driven by a BUFx24, the kit's
 strongest buffer, at the top region's edge level with the pin, over a net
 with the rule ``tapir_clock_wide``: 0.16 um width and double spacing on M6
-and M7. The width cuts the wire's resistance by five, and the spacing takes
-much of the coupling to the outer bus beside it. Twice the minimum width
+and M7. The spacing takes much of the coupling to the outer bus beside it. The
+extracted resistance of the routed net is about that of M6 at its least
+width (1.8 to 2.0 kOhm over 143 um). Twice the minimum width
 (64 nm) is not used, because the width tables of M6 and M7 go from 32 nm
 straight to 160 nm, and the kit's deck rejects short pieces of a width
 between them (M6.W.3, M7.W.3) while the router checks only the tables. M5 is
@@ -807,8 +823,11 @@ at the pin's edge, less the top's mean. The top's tree shrinks more from SS
 to FF than a bank's pin and insertion do, and delay buffers can only move a
 bank later at both corners, so the balance centres each bank between its
 two offsets. The placement estimate does not know the wide rule, so the
-balance scales each wide net's estimate (resistance by 0.2, capacitance by
-0.8). These factors are not fitted to an extraction. The routed ECO
+balance scales each wide net's estimate, its resistance by 0.47 and its
+capacitance by 0.7. These factors are fitted to the wide nets of the
+eleventh top build as extracted: with them that build's placement
+database gives the delay from the driver's input to the pin within 1.5 ps
+of the extraction and the edge at the pin within 5.3 ps, at SS and FF. The routed ECO
 (``make top-eco``) trims each bank's delay buffers on the extracted wires,
 with the insertion looked up at the extracted edge.
 
@@ -827,7 +846,11 @@ bank's own timing by more than 1 ps. Their ``scan_in`` pins carry setup
 and hold checks, because the scan input check of the ASAP7 SDFH cell is not
 conditioned on the scan enable. The top's flow repairs against one
 constraint file that leaves ``scan_en`` and the scan inputs free, so that
-one repair covers the functional and the shift paths. Sign-off times each
+one repair covers the functional and the shift paths. That file also holds
+every bank input that the budget covers to arrive 450 ps after its
+launching register's edge, counted without clock latency (a path delay of
+450 ps plus the pin's setup time in the slow view), so that the top's
+repair works to the budget and not only to the views' own checks. Sign-off times each
 mode on its own against the bank's views. The top closes on flat timing of
 both levels on extracted parasitics at SS and FF in both modes
 (``make flat-timing``).

@@ -32,7 +32,7 @@ BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 BANK_HASH_SYNTH := $(call bank_hash,synth,$(BANK_RTL) designs/tapir_bank.json flow/tapir_bank/config.mk \
 	flow/tapir_bank/flow.sdc flow/tapir_bank/cell_count.tcl $(wildcard constraints/tapir_bank_*))
 BANK_HASH_PLACE := $(call bank_hash,$(BANK_HASH_SYNTH),$(addprefix flow/tapir_bank/,floorplan.tcl pdn.tcl \
-	pins.tcl power_pins.tcl scan_chains.tcl resize.tcl port_drivers.tcl detail_place.tcl parasitics.tcl) \
+	pins.tcl power_pins.tcl scan_chains.tcl resize.tcl port_cells.tcl port_drivers.tcl detail_place.tcl parasitics.tcl) \
 	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/landing_rows.tcl)
 BANK_HASH_CTS := $(call bank_hash,$(BANK_HASH_PLACE),flow/tapir_bank/cts_pre.tcl flow/tapir_bank/cts_post.tcl \
 	flow/common/sram_clock.tcl)

@@ -66,6 +66,9 @@ export LAYER_PARASITICS_FILE = flow/tapir_bank/parasitics.tcl
 # beyond the limit.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
+# The area recovery after detailed placement keeps the same setup margin.
+# The flow clears its own margin variables before that stage.
+export BANK_RECOVER_MARGIN = $(SETUP_SLACK_MARGIN)
 # The bank routed without a slew margin missed the 0.32 ns limit at sign-off
 # by 23 ps at 15 pins (the scan-out port buffer on its 50 fF load, and the
 # scan-enable pins of u_age), since the extracted wires are heavier than the

@@ -60,7 +60,12 @@ report_tns -digits 2
 report_worst_slack -min -digits 2
 
 # Correct single wires
-source flow/tapir_bank/eco_wires.tcl
+# A correction edits the wires of one routed build and stops on any other,
+# so it runs only where BANK_ECO_WIRES names its script. The flow names
+# none: eco_wires.tcl belongs to the sixth bank build (see the README).
+if {[info exists ::env(BANK_ECO_WIRES)] && $::env(BANK_ECO_WIRES) ne ""} {
+  source $::env(BANK_ECO_WIRES)
+}
 
 # Route the nets of eco_reroute.txt again from their guides
 # Sign-off's routing check can find a marker that the detailed router

@@ -66,17 +66,21 @@ foreach span $keepouts {
   }
 }
 
-# Add two strap pairs along the pin edge
+# Add three strap pairs along the pin edge
 # The port drivers stand in the last 10 um before the east edge. The
 # fourth build's bank sign-off put 454 cells over the drop limit there
 # (0.82% on VDD, 0.70% on VSS, x 120 to 129 um), reached over up to 3.5 um
 # of follow-pin rail east of the last regular pair (x 125.58 um), and
 # 2.7 um on each side of the one before it. One pair halfway between the
 # last two regular pairs and one as near the core's east edge as the
-# 0.54 um grid allows halve those distances.
+# 0.54 um grid allows halve those distances. The port buffers stand at
+# their pins, so the cells that feed them gather there too, and with those
+# two pairs the corner below the lowest landing row reached 0.509% on VDD
+# (x 126.8 um, y 2.43 um), 2.7 um from a strap on either side. A third
+# pair at x 126.66 um stands over that corner.
 set core_x1 [ord::dbu_to_microns [[$block getCoreArea] xMax]]
 set last_step [expr {int(floor(($core_x1 - 0.3 - 0.312 - $core_x0 - $strap_offset) / $strap_step))}]
-foreach step [list [expr {$last_step - 10}] $last_step] {
+foreach step [list [expr {$last_step - 10}] [expr {$last_step - 3}] $last_step] {
   if {$step % 10 == 0} {
     incr step -1
   }

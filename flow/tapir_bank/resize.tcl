@@ -5,5 +5,6 @@
 # SE pins on one unbuffered net. The next step reads the constraints again.
 unset_case_analysis [get_ports scan_en]
 
-# Size the output drivers
+# Put the port buffers at their pins, then size the output drivers
+source flow/tapir_bank/port_cells.tcl
 source flow/tapir_bank/port_drivers.tcl

@@ -108,10 +108,40 @@ proc tapir_clock_delay {handle members name} {
     }
   } else {
     set pins [dict get $members $handle]
-    lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name $name -net_name $name \
+    lassign [tapir_group_place $pins] x y reach
+    set cell [expr {$reach > [ord::microns_to_dbu 20] ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
+}
+
+# Where a register group's delay buffer stands, and how far it reaches
+# The buffer stands at the middle of the group's registers. A group on one
+# leaf net can spread: on the eleventh build a BUFx4 at the first of five
+# registers reached the fifth 76 um away, and that pin's clock edge was
+# 76.6 ps at SS and 60.35 ps at TT, over the 60 ps limit. A group whose
+# farthest register lies more than 20 um from the middle gets a drive-12
+# buffer, as the tree's own leaves are. Returns x, y and the reach in DBU.
+proc tapir_group_place {pins} {
+  set points {}
+  foreach pin $pins {
+    lappend points [[sta::sta_to_db_pin $pin] getAvgXY]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  set reach 0
+  foreach point $points {
+    lassign $point found px py
+    set reach [expr {max($reach, abs($px - $x) + abs($py - $y))}]
+  }
+  return [list $x $y $reach]
 }
 
 # Balance the clk groups to the latest group at the slow corner. Each
@@ -245,9 +275,9 @@ proc tapir_outer_banks {} {
 # The wire runs about 140 um over the inner bank, where no buffer can stand,
 # and on a drive-12 buffer at minimum width its edge reached 128 to 175 ps
 # at the pin in flat timing at SS. It gets the kit's strongest buffer and a
-# rule of 0.16 um width and double spacing on M6 and M7, which cuts its
-# resistance by five and takes much of the coupling to the outer bus beside
-# it. Twice the minimum width (64 nm) is not in the layers' width tables,
+# rule of 0.16 um width and double spacing on M6 and M7, which takes much
+# of the coupling to the outer bus beside it (its extracted resistance is
+# given below with the estimate's factors). Twice the minimum width (64 nm) is not in the layers' width tables,
 # and the kit's deck rejects short pieces of it (M6.W.3, M7.W.3).
 proc tapir_wide_bank_clocks {} {
   set tech [ord::get_db_tech]
@@ -271,16 +301,17 @@ proc tapir_wide_bank_clocks {} {
 }
 
 # Wire estimate of the wide clock nets
-# The placement estimate knows no non-default rule, so it would give these
-# nets the edge of a minimum-width wire. Each one's estimate is scaled at
-# both corners: the resistance by 0.2 for the 0.16 um width, and the
-# capacitance by 0.8. The platform's extraction rules take about half off
-# M6's coupling to a neighbour at double spacing, which is most of the
-# wire's capacitance beside the outer bus, and the width adds some area
-# capacitance. Neither factor is fitted to an extraction yet.
+# The placement estimate knows no non-default rule and puts a clock wire on
+# M5. Each wide net's estimate is scaled at both corners, its resistance by
+# 0.47 and its capacitance by 0.7. The factors are fitted to the eleventh
+# top build, whose four wide nets, extracted, gave 44.9 to 46.7 ps from the
+# driver's input to the bank pin and an edge of 60.5 to 65.8 ps at the pin
+# at SS (33.4 to 35.1 ps and 57.2 to 62.5 ps at FF). Its placement
+# database, estimated with these factors, gives 46.7 and 60.9 ps at SS
+# (34.3 and 57.2 ps at FF).
 proc tapir_wide_parasitics {} {
-  set resistance_scale 0.2
-  set capacitance_scale 0.8
+  set resistance_scale 0.47
+  set capacitance_scale 0.7
   set scene [sta::cmd_scene]
   foreach handle [tapir_banks] {
     set load [[lindex $handle 1] findITerm clk]

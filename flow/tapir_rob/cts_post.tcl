@@ -96,6 +96,81 @@ puts "cts_post: $split buffers for far clock sinks"
 global_connect
 estimate_parasitics -placement
 
+# Repeat the tree's long wires
+# The tree builder leaves some of its upper nets long: on the eleventh
+# build a BUFx8 drove two leaf buffers 100 and 124 um away, whose edge was
+# 108 ps at SS on the estimate and 145 ps extracted, and the extraction made
+# that branch 12.6 ps slower than the estimate, which the balance below
+# could not see; the other side's long net came out 7.8 ps faster. Every
+# clock net whose sinks lie more than 70 um from its driver gets a drive-12
+# repeater halfway to them, sinks within 30 um of each other sharing one,
+# so that no clock wire of the tree runs much over 35 um to a sink. Bank
+# clock pins are left to the balance, which drives the outer ones on a
+# wide wire.
+set long_limit [ord::microns_to_dbu 70]
+set group_limit [ord::microns_to_dbu 30]
+set repeated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $long_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_limit} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach sink $group {
+      lassign $sink iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $group]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $group]) / 2}]
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -buffer_name clk_repeat$repeated -net_name clk_repeat_net$repeated \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+    [[$repeater findITerm Y] getNet] setSigType CLOCK
+    puts [format "cts_post: %d sinks of %s repeated by clk_repeat%d at (%.1f, %.1f)" [llength $group] \
+      [$net getName] $repeated [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr repeated
+  }
+}
+puts "cts_post: $repeated repeaters on long clock wires"
+global_connect
+estimate_parasitics -placement
+
 # Balance the clk groups, then the banks
 # Each outer bank's clock pin first gets its own wide wire and driver. A
 # bank's registers arrive its mean insertion delay after its clock pin,

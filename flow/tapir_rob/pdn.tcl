@@ -58,13 +58,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Bank landing rows
 # An outer bank's bus crosses the inner bank of its row on M6, so power
 # reaches every bank only in narrow M6 rows. Each row holds a VSS and a VDD
-# wire of 0.416 um, which land on the bank's M5 straps (its power pins) below
-# and the die's M7 straps above. The rows are drawn in the bank's own frame,
+# wire of 0.288 um, which land on the bank's M5 straps (its power pins) below
+# and the die's M7 straps above. The outer bus takes 829 of the 1,252 M6
+# tracks over an inner bank, so the six rows may block at most 110 of them
+# for M6 to stay within its 75% budget there; rails of 0.416 um blocked 120.
+# 0.288 um is the next width down in M6's width table. The rows are drawn in the bank's own frame,
 # so the north banks, which are mirrored, take them with the supplies in
 # the other order. The halo keeps the top grid's M5 and M6 straps 5 um
 # clear of the banks, so the channels stay free.
 source flow/common/landing_rows.tcl
-set landing_width 0.416
+set landing_width 0.288
 set landing_gap 0.096
 set landing_step [expr {$landing_width + $landing_gap}]
 foreach {side orientations first} {south {R0 MY} GROUND north {MX R180} POWER} {
