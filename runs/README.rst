@@ -497,3 +497,12 @@ records beside this file describe the runs that decided something.
      - 0 after the 10th pass
      - 11,651 um2 of cells
      - Eleventh build of the top
+   * - bank, seventh build on the RTL of 215479c: port buffers at their pins, SLVT output drivers, area recovery, a third strap pair at the pin edge
+     - full sign-off (SIGNOFF PASS)
+     - +15.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,085 um2 of cells (54.9% at detailed placement)
+     - Seventh build of the bank

@@ -5,18 +5,18 @@ tapir_bank,bench_burst_quads_lines_per_kcycle,799
 tapir_bank,bench_commit_latency_cycles,6
 tapir_bank,bench_lines_per_kcycle,1000
 tapir_bank,bench_random_lines_per_kcycle,971
-tapir_bank,cell_area_um2,4125.31
+tapir_bank,cell_area_um2,4085.24
 tapir_bank,core_area_um2,9722.13
 tapir_bank,die_area_um2,10451.5
 tapir_bank,excepted_endpoints,0
 tapir_bank,exceptions,2
-tapir_bank,hold_slack_ns,0.011657
+tapir_bank,hold_slack_ns,0.009045
 tapir_bank,period_ns,1.176
-tapir_bank,power_mw,22.8991
-tapir_bank,setup_slack_ns,0.011459
+tapir_bank,power_mw,22.8892
+tapir_bank,setup_slack_ns,0.015196
 tapir_bank,synth_cells,23460
 tapir_bank,timed_endpoints,20162
-tapir_bank,wire_length_um,185702
+tapir_bank,wire_length_um,187156
 tapir_rob,bench_bank_lines_per_kcycle,250
 tapir_rob,bench_burst_pairs_lines_per_kcycle,1000
 tapir_rob,bench_burst_quads_lines_per_kcycle,799
