@@ -235,7 +235,7 @@ Plan
        bank's clock net, M6 over an inner bank reaches 75.1%, over the 75%
        budget before any row crosses the register file.
      - Narrow row wires, fed from M7 within a short distance. In the design
-       as six rows of two 0.416 um wires, each within 1.8 um of an M7 strap
+       as six rows of two 0.288 um wires, each within 1.8 um of an M7 strap
        of its supply. The count at the worst cut is questioned in G3.
      - the top's M6 report after global route (``make top-groute``, log
        ``5_1_m6_use``)
@@ -304,8 +304,10 @@ Power grid
        8 points above the mean at the inner pin edge, about 80% to 82%.
      - Row wires of 0.288 um (8 tracks each, 7.7%) at about 0.5 mV more
        drop, a corrected count in the report, and, if still over, part of
-       each outer bus in the row channel. Open. The rows stay at 0.416 um
-       and the report's count is not corrected.
+       each outer bus in the row channel. The rows' wires are 0.288 um,
+       and the report counts 96 tracks for the twelve wires. The report's
+       count is not changed. On the twelfth build's global route the worst cut
+       over the four inner banks stands at 73.4 to 74.7%. Closed.
      - the top's M6 report after global route (``make top-groute``, log
        ``5_1_m6_use``)
 
@@ -336,6 +338,7 @@ Clock of the banks
        global route made OpenROAD stop on a floating-point exception where
        the wide nets' estimate met the global-route parasitics, so it was
        left out, and the trim in ``make top-eco`` is the only correction.
+       The estimate itself is now nearer the extraction (L2).
      - clock reports of ``make top-final`` and ``make top-eco``;
        ``make check-targets`` on flat timing of the routed top
    * - C2
@@ -360,8 +363,8 @@ Clock of the banks
        gave 47 to 56 ps, and the outer banks drifted 8 to 9.5 ps more than
        the inner ones at both corners.
      - Fit the factors to the routed wide nets, or balance on the
-       global-route parasitics. Open. The factors were set again for the
-       0.16 um rule (resistance 0.2, capacitance 0.8) and are not fitted.
+       global-route parasitics. The factors are fitted to the eleventh
+       build's extracted wide nets: 0.47 and 0.7 (L2). Closed.
      - clock report of ``make top-final`` against that of ``make top-cts``
    * - C4
      - medium
@@ -535,9 +538,12 @@ Flat timing across the levels
      - Hold the top to the budget in its flow (``set_assigned_check
        -setup`` at each bank input, in the flow SDC), one ``pred_hit``
        register for each bank, sized launching drivers, and an input load
-       of about 75 fF in the bank. Open. Only the bank's output load in its
-       flow was raised (92 fF), and the top's drivers of the long wires are
-       sized for slew, not for the budget.
+       of about 75 fF in the bank. The flow SDC gives each bank input a
+       path delay of 450 ps plus the pin's setup time in the slow view,
+       without clock latency, and the bank's port buffers stand at their pins (L3). One
+       ``pred_hit`` register for each bank is not made. On the twelfth build's global route every endpoint,
+       the bank inputs among them, meets its limit (worst setup slack
+       +16.1 ps). Open until that build is timed flat.
      - ``make bank-budgets``; flat setup at SS
    * - T8
      - low
@@ -643,7 +649,12 @@ requirements and the plan, on the sixth build's tree and global route.
        strips beside the banks' edges. On the eleventh build's it is 75.3 to 75.9% over
        the four inner banks.
      - Move part of each outer bus into the inner row channel on M4, as the
-       plan allows, before anything else crosses the inner banks. Open.
+       plan allows, before anything else crosses the inner banks. A trial
+       region adjustment of 0.25 on M6 over the inner banks moved about
+       30 wires a bank and left 10,309 gcells of overflow, so the landing
+       rows were made narrower instead (G3). The twelfth build's global route
+       gives 73.4 to 74.7% at the worst cut over the four inner banks.
+       Closed.
      - ``5_1_m6_use`` of the global route
    * - U3
      - medium
@@ -810,7 +821,9 @@ requirements and the plan, on the sixth build's tree and global route.
        alone. Three top-level attempts (repeaters at the region's edge on
        the fifth build, long-net sizing and no M2 or M3 in the channels on
        the sixth, every outer input cut and a 20 um output rule on the
-       seventh) missed it. Open.
+       seventh) missed it. The seventh bank build puts each output driver
+       at its pin, in SLVT, and the narrower landing rows leave M6 tracks
+       over the inner banks. Open until the twelfth build is signed off.
      - sign-off ``electrical``
    * - U16
      - medium
@@ -842,3 +855,76 @@ requirements and the plan, on the sixth build's tree and global route.
        sign-off (+2.9 ps at FF in the flow's extraction), so the margin
        stays at 15 ps. Closed.
      - ``5_1_grt.log``; sign-off ``slack``
+
+Layout of the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eleventh top build, the first on the RTL that mends the drop at
+ingress and the four-bank rate, missed seven figures that earlier builds
+had met or had given better. Each was traced to its cause on that build's
+databases and extraction before the twelfth build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - A register group on one leaf net can spread. The balance stood a
+       group's BUFx4 delay buffer at its first register, and the fifth
+       register of ``clk_balance_20640225`` lay 76 um away: its clock edge
+       was 76.6 ps at SS and 60.35 ps at TT, over the 60 ps limit.
+     - The buffer at the middle of the group's registers, and a BUFx12
+       where the farthest register lies more than 20 um from it. In the design. On the twelfth build's estimate after the tree the
+       worst register clock edge is 42.0 ps at SS; not yet extracted.
+     - sign-off ``clocks``; ``6_4_clock_report``
+   * - L2
+     - high
+     - The outer banks' registers came 20 to 27 ps later on the extracted
+       top than the balance had placed them (``u_bank1`` +38.0 ps at FF).
+       The wide nets' estimate gave a 38.5 ps edge at SS where the
+       extraction gave 61.0 to 65.8 ps, since the wide rule does not lower
+       the extracted resistance (1.8 to 2.0 kOhm over 143 um), and a
+       124 um net of the tree builder, with a 145 ps edge, came out 12.6 ps
+       slower than estimated on the west side.
+     - The wide nets' factors fitted to the extraction (0.47 and 0.7), and
+       a BUFx12 halfway along every clock net whose sinks lie more than
+       70 um from its driver, before the balance. In the design. On the twelfth build's estimate after the tree the
+       banks stand 14.7 ps before to 6.4 ps after the top's mean at SS and
+       1.7 to 19.6 ps after it at FF; not yet extracted.
+     - ``make check-targets`` on flat timing; ``6_4_clock_report``
+   * - L3
+     - high
+     - Global placement left a bank's port buffers where their loads pulled
+       them: 170 input buffers more than 20 um inside the bank, up to
+       94 um, on the top's net. The views gave those pins up to 23.8 fF,
+       95 outer bank input buffers were over the slew limit in flat timing,
+       and the latest budget inputs had the longest such wires.
+     - Every port buffer at its pin before the placement repair
+       (``port_cells.tcl``). In the design: the seventh bank build's views give 2.86 fF at most
+       on any input pin. Flat timing of a top on it has not run yet.
+     - ``make flat-timing``; ``make bank-budgets``
+   * - L4
+     - medium
+     - The bank grew from 23,180 to 23,460 synthesized cells with the
+       four-bank-rate mend, in its fixed outline, and placed at 55.5% of
+       its core against 54% within a point.
+     - Output drivers at their pins in SLVT, one size smaller for the same
+       edge, and area recovery after detailed placement with the port
+       buffers held out of it. The seventh bank build places at 54.9%.
+       Closed.
+     - ``check_targets.py`` (utilization at placement)
+   * - L5
+     - medium
+     - With the port buffers at the pin edge, the cells that feed them
+       gather there too, and the bank's drop reached 0.509% on VDD against
+       0.5% in the corner below the lowest landing row (x 126.8 um,
+       y 2.43 um), 2.7 um from the strap pairs on either side.
+     - A third M5 strap pair along the pin edge, at x 126.66 um. The
+       seventh bank build's drop is 0.438% on VDD. Closed.
+     - the bank's sign-off ``ir``

@@ -577,13 +577,14 @@ Over a bank M6 has 1,252 tracks at its 64 nm pitch. The budget for M6 over
 a bank is 75% at the bank's worst vertical cut, and it counts:
 
 - the outer bank's bus, about 800 wires, or 64%;
-- the six landing rows of two 0.416 um wires, about 102 to 108 tracks (8%
-  to 9%);
+- the six landing rows of two 0.288 um wires, which the report counts as
+  96 tracks (7.7%);
 - the outer bank's wide clock net, about 3 tracks.
 
-These add up to about 73%. The top's global route reports the M6 use over
+These add up to about 72%. The top's global route reports the M6 use over
 each bank before detailed routing (``make top-groute``, log
-``5_1_m6_use``). If a bank is over the budget, part of each outer bus moves
+``5_1_m6_use``): 823 to 839 wires and 73.4 to 74.7% at the worst cut over
+the inner banks on the twelfth build. If a bank is over the budget, part of each outer bus moves
 into the row channel on M4 and M6.
 
 Wires across the inner banks

@@ -12,14 +12,20 @@ the same address. It is built in ASAP7 at 850 MHz from one bank partition,
 
 ![Routed top level with the eight banks](doc/figures/tapir_rob_route.png)
 
-The block is not signed off. The bank gives SIGNOFF PASS with 28 checks
-passed (`runs/bank_sixth_build.rst`, `runs/bank_wire_eco.rst`). The top's
-eleventh build (`runs/top_eleventh_build.rst`) is routed with no marker, and
-its sign-off passes 25 checks, among them drc, lvs, IR drop and the
-function checks, and meets setup. It misses clock slew at TT by 0.35 ps at one pin, hold in
-shift mode by 1.6 ps at 2 endpoints, and signal slew at 6 pins at outer bank
-outputs (0.384 ns against 0.32 ns). Each miss is in `signoff/pending` with
-its cause. The picture above is of that build.
+The block is not signed off. The bank's seventh build gives SIGNOFF PASS
+with 28 checks passed (`runs/bank_seventh_build.rst`). The top's signed-off
+figures are still those of its eleventh build (`runs/top_eleventh_build.rst`),
+made on the sixth bank build with the flow scripts of 3ff3759: routed with
+no marker, its sign-off passes 25 checks, among them drc, lvs, IR drop and
+the function checks, and meets setup, and misses clock slew at TT by
+0.35 ps at one pin, hold in shift mode by 1.6 ps at 2 endpoints, and signal
+slew at 6 pins at outer bank outputs (0.384 ns against 0.32 ns). The flow
+at this commit mends the causes of the misses that the eleventh build
+showed at the top and in the bank; its twelfth top build, on the seventh
+bank build, met the M6 budget at its global route and had not finished its
+detailed route at this commit (`runs/top_twelfth_build.rst`). Each miss is
+in `signoff/pending` with its cause. The picture above is of the eleventh
+build.
 
 ## Test command
 
@@ -54,38 +60,41 @@ hand-off views (`make views`). `make check-scripts-fail` and
 
 Testbench figures come from the RTL and testbench of 195b18f: the bench runs
 at Verilator seeds 1 to 12 (`runs/bench_skid_drop.rst`), and sign-off's
-function checks of both levels. Bank figures come from the sixth bank build
-with its wire correction (RTL of 215479c for the bank, commit 1222c8a) with
-`signoff run signoff/tapir_bank.toml -j 2 --record` at 3ff3759: SIGNOFF
-PASS, 28 checks passed. Top figures come from the eleventh top build, made
+function checks of both levels. Bank figures come from the seventh bank
+build (RTL of 215479c for the bank), made with `make bank THREADS=8` at
+7fc04cf, with `signoff run signoff/tapir_bank.toml -j 3 --record` at
+7fc04cf: SIGNOFF PASS, 28 checks passed (`runs/bank_seventh_build.rst`).
+Top figures come from the eleventh top build on the sixth bank build, made
 with `make top THREADS=12` at 3ff3759 (`runs/top_eleventh_build.rst`), with
 `signoff run signoff/tapir_rob.toml -j 10 --record` at 62d39b5: SIGNOFF
-FAIL, 25 checks passed, `clocks` and `routing` failed, `slack` and
-`electrical` open. `routing` failed only on a pending row for markers that
-this build no longer has; the row is removed. Flat timing, clock arrival,
-budgets, landing-point drop, scan shift and the netlist four-state run come
-from `make checks` and `make landing-ir` on the same layouts. Figures on SRAM
-paths rest on the kit's typical-only SRAM views.
+FAIL, 25 checks passed, `clocks` failed, `slack` and `electrical` open
+(and `routing`, which failed only on a pending row that this build no
+longer needed, passes in a rerun). Flat timing, clock arrival, budgets,
+landing-point drop, scan shift and the netlist four-state run come from
+`make checks` and `make landing-ir` on the eleventh top build and the sixth
+bank build. The M6 figure comes from the global route of the twelfth top
+build (`make top THREADS=12` at 7fc04cf). Figures on SRAM paths rest on the
+kit's typical-only SRAM views.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
 | sustained rate over four banks, 1,000 lines per 1,000 cycles or more | 1000 (round robin and pairs, 3,000 lines each, latencies over the whole stated range, seeds 1 to 12); 952 to 978 random over eight banks | bench `workload` | met |
 | one bank alone, 250 lines per 1,000 cycles or more | 250 | bench `single_bank` | met |
 | commit latency, 9 cycles or less, every bank | 6 on each of the eight banks, on RTL and on both levels' netlists | bench `latency`; `check_targets.py` | met |
-| core clock 850 MHz at SS | bank +11.5 ps; top +13.8 ps; flat +9.0 ps | sign-off `slack`; `make flat-timing` | met |
-| hold at SS and FF, both modes | bank +11.7 ps at FF; top -1.6 ps at FF at 2 endpoints in shift mode, functional met; flat +2.9 ps at FF | sign-off `slack`; `make flat-timing` | bank and flat met; top open |
-| clock arrival across levels, 30 ps from the top's mean at SS and FF | -11.4 to +22.1 ps at SS; +4.6 to +38.0 ps at FF, over at `u_bank0` (+30.7) and `u_bank1` (+38.0) | `check_targets.py` on flat timing | open |
-| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.46% VDD, 0.42% VSS; top 0.90% VDD, 0.84% VSS; both levels at each landing point 1.27% at most | sign-off `ir`; `make landing-ir` | met |
-| signal slew 0.32 ns | bank 0.268 ns; top 0.384 ns at 6 pins at SS; flat 112 pins over at SS, worst 593.4 ps at an outer bank's input buffer | sign-off `electrical`; `make flat-timing` | bank met; top and flat open |
-| clock slew at TT, 60 ps at most | bank 31.6 ps; top 60.35 ps at 1 pin | sign-off `clocks` | bank met; top open |
-| M6 over an inner bank, 75% | 75.3 to 75.9% at the worst cut over all four inner banks | `5_1_m6_use` after global route | open |
-| bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | inputs up to 700.2 ps at SS, 40 pins | `make bank-budgets` | open |
-| partition utilization 54% | 54.8% at global placement (`check_floorplan`); 55.5% at detailed placement and 60.6% routed, sixth bank build | `make check-floorplan`; `check_targets.py` | open at detailed placement |
+| core clock 850 MHz at SS | bank +15.2 ps; top +13.8 ps (eleventh build); flat +9.0 ps (eleventh build, sixth bank) | sign-off `slack`; `make flat-timing` | met |
+| hold at SS and FF, both modes | bank +9.0 ps at FF; top -1.6 ps at FF at 2 endpoints in shift mode, functional met; flat +2.9 ps at FF | sign-off `slack`; `make flat-timing` | bank and flat met; top open |
+| clock arrival across levels, 30 ps from the top's mean at SS and FF | eleventh build: -11.4 to +22.1 ps at SS; +4.6 to +38.0 ps at FF, over at `u_bank0` (+30.7) and `u_bank1` (+38.0) | `check_targets.py` on flat timing | open |
+| static IR drop 2% (0.5% bank, 1.5% top) | bank 0.438% VDD, 0.408% VSS; top 0.90% VDD, 0.84% VSS (eleventh build); both levels at each landing point 1.27% at most (eleventh build, sixth bank) | sign-off `ir`; `make landing-ir` | met |
+| signal slew 0.32 ns | bank 0.304 ns; top 0.384 ns at 6 pins at SS (eleventh build); flat 112 pins over at SS, worst 593.4 ps at an outer bank's input buffer (eleventh build, sixth bank) | sign-off `electrical`; `make flat-timing` | bank met; top and flat open |
+| clock slew at TT, 60 ps at most | bank 34.4 ps; top 60.35 ps at 1 pin (eleventh build) | sign-off `clocks` | bank met; top open |
+| M6 over an inner bank, 75% | 73.4 to 74.7% at the worst cut over the four inner banks (twelfth build's global route) | `5_1_m6_use` after global route | met |
+| bank port budgets in all eight placements (inputs 25 to 450 ps, outputs 750 ps outside) | inputs up to 700.2 ps at SS, 40 pins (eleventh build, sixth bank) | `make bank-budgets` | open |
+| partition utilization 54% | 54.8% at global placement (`check_floorplan`); 54.9% at detailed placement and 60.2% routed, seventh bank build | `make check-floorplan`; `check_targets.py` | met |
 | bank cells about 24,000 | 23,460 synthesized (ENTRIES = 26) | sign-off `size` | met |
-| top's own cells (locked ceiling 94,000) | 47,195 logic cells (51,467 synthesized, 77,152 placed at the end) | sign-off `size` | met |
-| SLVT at most 35% | bank 0.9%, top 12.1% and chip 3.7% | `check_targets.py` | met |
+| top's own cells (locked ceiling 94,000) | 47,195 logic cells (51,467 synthesized, 77,152 placed at the end; eleventh build) | sign-off `size` | met |
+| SLVT at most 35% | bank 3.1% (seventh build); top 12.1% (eleventh build); chip 5.4% with the eleventh top and the seventh bank | `check_targets.py` | met |
 | channels at most 10 um | 9.952 um between columns, no cell in them | `check_targets.py` | met |
-| scan shift through every chain | bank 4 chains, top 17 chains | `make scan-shift` | met |
+| scan shift through every chain | bank 4 chains, top 17 chains (eleventh build, sixth bank) | `make scan-shift` | met |
 | coverage 90% of lines and branches | bank 100% and 100%; top 100% and 100% | sign-off `coverage` | met |
 | mutants: 85% of 30, 70% of 20 in control | bank 96.7% and 90%; top 90% and 95% | sign-off `mutants` | met |
 
@@ -98,24 +107,24 @@ Closed:
 - the specification (with the floorplan, power grid and clocking), the interface, the protocol models and the review tables in `doc/`;
 - the RTL of both levels at 195b18f. A drop discards every line of the stream that waits at ingress and counts each line by the command's write response, and four banks in round robin take one line a cycle at any latency in the stated range. Every testbench run passes at seeds 1 to 12, and sign-off's gate-level runs pass on both levels' netlists;
 - `make sim` and `make sim-all`, which fail on a run that does not end with `BENCH PASS`, and pending rows keyed by the items they name;
-- the bank (sixth bank build with the scripted wire edit of its ECO, `flow/tapir_bank/eco_wires.tcl`): SIGNOFF PASS, with setup +11.5 ps, hold +11.7 ps and IR drop at 0.46%;
-- the top's eleventh build, routed to GDS with no router marker and no antenna violation. Sign-off's drc (on the merged GDS), lvs, `ir`, `levels`, the function checks and setup pass, and `routing` passes in a rerun with its stale row removed;
+- the bank (seventh bank build): SIGNOFF PASS, with setup +15.2 ps, hold +9.0 ps and IR drop at 0.438%, placed at 54.9% of its core, every port buffer within 20 um of its pin and every input pin at 2.86 fF or less in its views (review findings L3 to L5);
+- M6 over the inner banks, 73.4 to 74.7% at the twelfth build's global route with landing rows of 0.288 um (G3, U2);
+- the top's eleventh build, routed to GDS with no router marker and no antenna violation. Sign-off's drc (on the merged GDS), lvs, `ir`, `levels`, the function checks and setup pass;
 - the M5 spacing markers at the south inner banks' edges (review finding U14), removed by an M4 routing blockage over the row channels' lowest track;
-- the global route's hold margin of 15 ps (U17), with functional hold met at every corner on the extracted top;
-- the IR drop of both levels, with the sum at every landing point under 2% in all eight placements;
-- scan shift through every chain, the netlist four-state runs, SLVT share and channels, and the hand-off views of these layouts (`make views`, 33 views).
+- the global route's hold margin of 15 ps (U17), with functional hold met at every corner on the extracted eleventh build;
+- the IR drop of both levels, with the sum at every landing point under 2% in all eight placements (eleventh build on the sixth bank);
+- scan shift through every chain, the netlist four-state runs, channels, and the hand-off views (`make views`, 33 views) of the eleventh build on the sixth bank.
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the top's clock slew at TT, 60.35 ps at one register clock pin (`u_ingress/wdata_valid[2]`) behind a BUFx4 balance buffer; a stronger balance buffer is the fix and was not made;
-- the top's hold in shift mode, -1.6 ps at FF at 2 endpoints from `scan_in[5]` to `u_bank2/scan_in[2]` (U13);
-- the top's signal slew, 0.384 ns at 6 pins, each the only load of an outer bank output at the region's edge, limited by the bank's output driver and by the M6 tracks over the inner bank after three top-level attempts (U15);
-- flat slew (112 pins at SS, 86 at FF, 95 of them outer bank input buffers inside the bank), with flat setup and hold met;
-- the clock arrival of the outer banks `u_bank0` and `u_bank1` at FF, +30.7 and +38.0 ps from the top's mean against 30 ps, after their clock wire came out 25 to 30 ps slower on the extracted top than on the tree's estimate;
-- the bank's utilization at detailed placement, 55.5% against 54% within 1 point (54.8% at the global placement gate);
-- the bank's port budgets, which no placement holds at its inputs (T6 to T8);
-- M6 over the inner banks at 75.3 to 75.9% against the plan's 75% (U2);
-- the routed ECO (`make top-eco`), which is not part of `make top` or CI and was not run on the sixth, seventh or eleventh build; its scripts are those of e4c9b8e, run on the fifth build, where its route stopped three times with DRT-1231 (`runs/top_eco.rst`);
+- the twelfth top build, on the seventh bank build with the flow of this commit: its detailed route, final report, sign-off and the project's own checks had not finished at this commit; until they have, every top figure above is the eleventh build's;
+- the top's clock slew at TT, 60.35 ps at one register clock pin on the eleventh build; the balance now stands a group's buffer at the middle of its registers, with a BUFx12 where they spread (L1), not yet signed off;
+- the top's hold in shift mode, -1.6 ps at FF at 2 endpoints from `scan_in[5]` to `u_bank2/scan_in[2]` on the eleventh build (U13);
+- the top's signal slew, 0.384 ns at 6 pins at outer bank outputs on the eleventh build; the seventh bank build puts the output drivers at their pins (U15, L3), not yet signed off at the top;
+- flat slew (112 pins at SS on the eleventh build, 95 of them outer bank input buffers inside the sixth bank build, whose input buffers now stand at the pins);
+- the clock arrival of the outer banks at FF, +30.7 and +38.0 ps on the eleventh build; the wide nets' estimate is now fitted to the extraction and the tree's long wires repeated (L2), not yet measured on an extracted top;
+- the bank's port budgets (T6 to T8): the flow now holds each bank input to 450 ps (T7), not yet measured on a routed top;
+- the routed ECO (`make top-eco`), which is not part of `make top` or CI and was not run on the sixth, seventh or eleventh build; its scripts are those of e4c9b8e, run on the fifth build, where its route stopped three times with DRT-1231 (`runs/top_eco.rst`). The bank's wire correction (`flow/tapir_bank/eco_wires.tcl`) belongs to the sixth bank build and runs at 19016ca (`make bank`); the flow runs it only where `BANK_ECO_WIRES` names it;
 - the edge at the bank outputs (review finding T11) and the other open review findings (U1, U3, U4, U6 to U9, U11, U16 in `doc/design_review.rst`);
 - release 1.0, which waits for these.
 
