@@ -507,11 +507,11 @@ records beside this file describe the runs that decided something.
      - 4,085 um2 of cells (54.9% at detailed placement)
      - Seventh build of the bank
    * - top, twelfth build on the RTL of 195b18f and the seventh bank build: balance buffers by the group's spread, fitted wide-net estimate, long clock wires repeated, 0.288 um landing rows, bank input budgets in the flow
-     - detailed route (not finished at this commit)
+     - detailed route, stopped in its 4th pass
      - +16.1 (global route)
      - 0
      - +13.4 (global route)
      - 0
-     - not finished
+     - 10,401 after the 3rd pass
      - 
      - Twelfth build of the top

@@ -76,10 +76,12 @@ the global route in a folder of its own (``TOP_WORK`` under
   (arriving at 626.2 ps), and a repair trial (``repair_timing -setup``)
   took them to -0.9 ps at one endpoint in 76 seconds, with 444 cells
   resized; ``pred_hit`` then arrived at 434.9 ps.
-- A build of the top from synthesis on the first seventh bank build
-  reached the global route. That bank's area recovery had sized its output
-  drivers down (see its record), so the top was built again on the bank
-  that holds them.
+- A build of the top from synthesis on the first start of the seventh
+  bank build ran through its global route (setup +6.9 ps and hold +14.6 ps
+  on the estimate, 1,467 hold endpoints repaired in 25 minutes, M6 at 72.5
+  to 74.4%) and was stopped in its detailed route. That bank's area
+  recovery had sized its output drivers down (see its record), so the top
+  was built again on the bank that holds them.
 
 Stages
 ------
@@ -108,7 +110,7 @@ Stages
      - +16.1 ps
      - +13.4 ps
    * - detailed route and fill
-     - not finished at this commit
+     - stopped in the 4th pass after 1 h 30 min
      -
      -
    * - final report and GDS (extracted)
@@ -127,9 +129,10 @@ before to 6.4 ps after the top's mean at SS and 1.7 to 19.6 ps after it at
 FF (``4_2_clock_report``), and the worst register clock edge was 42.0 ps
 at SS.
 
-The detailed route's first passes left 50,725 and 12,185 violations (the
-eleventh build's: 44,215 and 8,640) and took 25 and 29 minutes; the route
-had not finished at this commit. ``doc/figures/tapir_rob_floorplan.png``
+The detailed route's first three passes left 50,725, 12,185 and 10,401
+violations (the eleventh build's: 44,215, 8,640 and 6,899) and took 25, 29
+and 24 minutes. The route was stopped in its fourth pass, 1 h 30 min in,
+so that this work could land within the session. ``doc/figures/tapir_rob_floorplan.png``
 and ``tapir_rob_place.png`` are of this build.
 
 Not run

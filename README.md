@@ -22,8 +22,8 @@ the function checks, and meets setup, and misses clock slew at TT by
 slew at 6 pins at outer bank outputs (0.384 ns against 0.32 ns). The flow
 at this commit mends the causes of the misses that the eleventh build
 showed at the top and in the bank; its twelfth top build, on the seventh
-bank build, met the M6 budget at its global route and had not finished its
-detailed route at this commit (`runs/top_twelfth_build.rst`). Each miss is
+bank build, met the M6 budget at its global route and was stopped in its
+detailed route (`runs/top_twelfth_build.rst`). Each miss is
 in `signoff/pending` with its cause. The picture above is of the eleventh
 build.
 
@@ -117,7 +117,7 @@ Closed:
 
 Open (the sign-off items among these have their figures in `signoff/pending`):
 
-- the twelfth top build, on the seventh bank build with the flow of this commit: its detailed route, final report, sign-off and the project's own checks had not finished at this commit; until they have, every top figure above is the eleventh build's;
+- the twelfth top build, on the seventh bank build with the flow of 7fc04cf: its detailed route was stopped in its fourth pass, and its final report, sign-off and the project's own checks were not run; until they are, every top figure above but M6 is the eleventh build's;
 - the top's clock slew at TT, 60.35 ps at one register clock pin on the eleventh build; the balance now stands a group's buffer at the middle of its registers, with a BUFx12 where they spread (L1), not yet signed off;
 - the top's hold in shift mode, -1.6 ps at FF at 2 endpoints from `scan_in[5]` to `u_bank2/scan_in[2]` on the eleventh build (U13);
 - the top's signal slew, 0.384 ns at 6 pins at outer bank outputs on the eleventh build; the seventh bank build puts the output drivers at their pins (U15, L3), not yet signed off at the top;
