@@ -623,13 +623,14 @@ so the far end of the fourth build reached 0.525 ns. The bank's flow
 therefore sizes every output buffer itself before the placement repair
 (``flow/tapir_bank/port_drivers.tcl``), up its sizes until its pin meets
 100 ps at 92 fF on the placement estimate, which leaves the wire's own
-share the whole of the far end's margin.
+share the whole of the far end's margin. The drivers are SLVT cells, which
+meet the target one size smaller than LVT cells on the same footprint.
 
 Every port buffer of the bank, the input's only load and the output's
 driver, stands at its pin (``flow/tapir_bank/port_cells.tcl``, before the
 placement repair), so that the top's net ends at the pin and an output's
 driver has no wire of its own inside the bank before it. The bank's input
-pins then load the top's wires with 1 to 3 fF. After detailed placement the
+pins then load the top's wires with 2.86 fF at most (seventh bank build). After detailed placement the
 bank recovers area on paths with more than the flow's 20 ps setup margin,
 and the port buffers keep their sizes.
 
